@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had no part in it and got only the requirements and the plan. They worked
+concrete cases through it and reported the faults that they could show. The
+plan was fixed as listed, and the specification carries every fix. Runs named
+below are runs of the top-level testbench (``tb/iti_canceller_tb.sv``) unless
+they name a flow stage or script.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Back-to-back full-rate sectors need 8,194 entries in 8,192 beats; a
+       reader making one entry a cycle fell behind and the 4th start beat
+       underran.
+     - high
+     - The reader makes up to two entries a cycle into a queue of 12, and
+       the first window has a register of its own.
+     - ``workload`` (five back-to-back sectors, underrun flag read as 0),
+       ``underrun`` (refill after a fill stall)
+   * - R2
+     - Offset and scale were taken at the reader's sector begin, step and
+       taps at the start beat, and nine taps need five writes, so a sector
+       after a seek ran mixed settings.
+     - high
+     - One shadow set behind a commit, taken whole when the reader begins a
+       sector, with a pending bit.
+     - ``commit``
+   * - R3
+     - Updates of the old sector's last beats landed after the start beat had
+       loaded the initial taps.
+     - medium
+     - Updates in flight at a start beat are dropped; the load wins.
+     - ``sectors``, ``loop``
+   * - R4
+     - A synchronous reset did not reach a clock-gated bank, so a register
+       kept its old (or unknown) value.
+     - high
+     - The clock-gate wrapper's enable includes the domain's reset.
+     - ``reset_core``, ``reset_ctl``, the four-state reset simulation
+   * - R5
+     - A transfer completed on the edge that applied a reset.
+     - high
+     - The ready outputs are cleared by an early reset, one cycle before the
+       logic behind them (see S5).
+     - ``reset_core``, ``reset_ctl``
+   * - R6
+     - A start beat after 1,000 beats left the reader on the old sector, so
+       the new sector got LLR 0 for most of its beats.
+     - high
+     - A start beat aborts a reader still on the old sector (forced begin).
+     - ``sectors``
+   * - R7
+     - The tap update did not fit one cycle at the slow corner (-118 ps).
+     - medium
+     - The update takes two stages, U1 and U2; the loop has 5 stages against
+       the bound of 7.
+     - placed timing of U1 and U2 (``make place``), ``loop``
+   * - R8
+     - Port registers at 355 ps against datapath flops at 280 to 300 ps lay
+       60 ps from the mean arrival, beyond sign-off's 30 ps.
+     - medium
+     - Only the input and output registers face the ports, on leaves at mean
+       latency.
+     - clock tree report (issue of the first full pass)
+   * - R9
+     - With banks 2k and 2k + 1 in one channel pair, a two-word fetch needed
+       one select twice.
+     - medium
+     - Bank b pairs with bank b + 4.
+     - ``extremes`` (offsets at every word alignment)
+   * - R10
+     - A reset of one domain cleared a toggle while the other domain's copy
+       held 1, which gave a phantom command.
+     - medium
+     - Copies are cleared by the control reset only, and detection is masked
+       during it.
+     - ``reset_ctl``
+   * - R11
+     - An ICG with its test enable held at 1 passes no edge in OpenSTA, so a
+       flow SDC with ``scan_en`` at 1 left gated banks untimed in shift.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free; only sign-off's modes hold it.
+     - sign-off ``shift`` mode at both corners
+   * - R12
+     - Cycle counts were ambiguous (4 cycles after the input register against
+       a table that showed 3).
+     - low
+     - Counts are in clock edges from the equalizer's launch edge.
+     - the bench's latency assertion in every run, ``loop``
+   * - R13
+     - Q0.6 could not hold the variance term of LLR 0, and the tap could wrap.
+     - low
+     - The variance term is 7-bit Q1.6, the symbol saturates at 63, the tap
+       accumulator saturates.
+     - the table generator's range check, ``extremes``
+   * - R14
+     - A core reset alone restarted the fill at word 0 in the middle of the
+       sender's sector.
+     - low
+     - The sender must share the core reset; otherwise the framing flag sets
+       and the next ``fill_tlast`` realigns.
+     - ``framing``
+   * - R15
+     - Hold buffers at the SRAM inputs and 600 flops were missing from the
+       area estimate.
+     - low
+     - The estimate counts 5,600 flops and the channels hold the buffers.
+     - utilization and cell counts from the first placement
+
+The first review also noted that the block's 3% IR-drop limit is not shared
+with the SoC's grid. It stays 3% for this block, measured from its own supply
+pins, and the integration notes state that the SoC's drop comes on top.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Flooring a right-shifted update gives -1 for small negative sums and 0
+       for small positive ones, so every tap drifts negative by about half an
+       LSB per beat.
+     - high
+     - The tap accumulator has 7 fraction bits below its 16-bit word, so an
+       update U x 2^(7 - step) discards nothing for every step size.
+     - ``extremes`` (step 0 and 7), ``workload``
+   * - S2
+     - A sector a few beats short made the reader, already on the next
+       sector, abort that sector and start the one after it.
+     - high
+     - Entries carry their sector number; a start beat drops only the old
+       sector's entries and aborts the reader only if it is still on the old
+       sector.
+     - ``sectors`` (a sector a few beats short)
+   * - S3
+     - A start beat is multiplied at edge 2, before taps and window steered by
+       the registered start can change.
+     - high
+     - Initial taps and first window sit in registers of their own, and the
+       registered start selects them ahead of the multipliers, squarers and
+       symbol delay, inside E1 and V1.
+     - ``loop``, ``sectors``, ``workload``
+   * - S4
+     - A core reset alone cleared the core's last-seen toggle copies, so a
+       commit during the reset was lost or a phantom command appeared,
+       depending on the parity of earlier commands.
+     - medium
+     - The copies hold during a core reset and are cleared only by the
+       control reset.
+     - ``reset_core``
+   * - S5
+     - An asynchronously asserted reset withdrew ready too late for a sender
+       with a 0.9 ns budget, so the sender counted a transfer that the slave
+       dropped.
+     - high
+     - Assertion is synchronized too. The early reset clears the ready flops,
+       and the main reset clears the logic one cycle later.
+     - ``reset_core``, ``reset_ctl``
+   * - S6
+     - A commit shortly before a start beat restarted the reader and discarded
+       prepared entries, so the first beats went uncancelled.
+     - medium
+     - A commit seen inside a sector is held for the next sector that the
+       reader begins; only a commit between sectors restarts the reader.
+     - ``commit``

@@ -321,7 +321,7 @@ Requests that meet
    * - case
      - outcome
    * - reader and fill on one bank in one cycle
-     - the reader reads; the fill writes in a later cycle
+     - the fill writes; the reader reads that bank in a later cycle
    * - commit while the reader is working on a sector that has not started
        and the sample side is inside a sector
      - held; the set is taken when the reader begins the sector after it,
@@ -348,4 +348,6 @@ Requests that meet
      - the old sector's remaining entries are dropped, the new sector's
        prepared entries are kept
    * - commit or snapshot during a core reset
-     - acted on once in the first core cycle after the reset
+     - a commit updates the committed set, which the reader takes when it
+       begins sector 0 after the reset; a snapshot is taken in the first core
+       cycle after the reset

@@ -182,3 +182,31 @@ Second review
      - A commit seen inside a sector is held for the next sector that the
        reader begins; only a commit between sectors restarts the reader.
      - ``commit``
+
+Found in verification
+---------------------
+
+Changes that verification forced on the architecture were worked through in
+the same way before the specification changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The reader reads each word once for every entry that needs it, four
+       cycles in a row, and won every bank conflict. A fill that trailed the
+       reader by a multiple of 8 words was then held to one word in four
+       cycles and never built a lead, so after a full sector and a short one
+       the next sector underran for about 2,200 beats (R6's case again).
+     - high
+     - The fill wins its bank, and the reader skips a cycle on that bank.
+       The reader loses at most one cycle in four against a margin of two
+       entries a cycle.
+     - ``sectors`` (its check that only the first beats of a sector after a
+       short one underrun), ``workload``

@@ -94,7 +94,6 @@ module iti_canceller_tb;
   int           lines = 0;
   int           cycle = 0;
   int           errors = 0;
-  logic         pad;
 
   // Output fields, most significant first
   string field_name [FIELDS] = '{"det_valid", "det_start", "det_residual", "det_variance", "fill_tready",
@@ -398,7 +397,7 @@ module iti_canceller_tb;
         if (test_name == "loop")
           check_loop();
       end
-      {pad, rst_n, ctl_rst_n, smp_valid, smp_start, smp_data, fill_tvalid, fill_tlast, fill_tdata,
+      {test_mode, rst_n, ctl_rst_n, smp_valid, smp_start, smp_data, fill_tvalid, fill_tlast, fill_tdata,
        axil_awvalid, axil_awaddr, axil_wvalid, axil_wdata, axil_bready, axil_arvalid, axil_araddr,
        axil_rready} = stimulus[cycle];
     end

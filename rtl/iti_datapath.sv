@@ -30,9 +30,10 @@ module iti_datapath #(
   // INPUT REGISTER
 
   logic             in_valid;
-  logic             in_start;
+  (* keep *) logic  in_start;  // drives the LLR path only, apart from the start copies
   logic [3:0][7:0]  in_sample;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;

@@ -50,23 +50,36 @@ module iti_llr_buffer (
 
   // READ-DATA SELECTS
 
-  logic [3:0]        pair_select;
-  logic [1:0]        low_pair;
-  logic [1:0]        high_pair;
   logic [3:0][127:0] pair_data;
-
-  always_ff @(posedge clk) begin
-    pair_select <= read_bank[7:4];
-    low_pair <= word_low[1:0];
-    high_pair <= word_high[1:0];
-  end
 
   // Banks b and b + 4 share a select, and the two words of a fetch lie in different pairs
   for (genvar p = 0; p < 4; p++) begin : g_pair
-    assign pair_data[p] = pair_select[p] ? read_data[p + 4] : read_data[p];
+    // One select copy for every 32 bits, placed at its pair's channel
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      (* keep *) logic select_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        select_copy <= read_bank[p + 4];
+      end
+
+      assign pair_data[p][32 * g +: 32] = select_copy ? read_data[p + 4][32 * g +: 32] : read_data[p][32 * g +: 32];
+    end
   end
 
-  assign data_low = pair_data[low_pair];
-  assign data_high = pair_data[high_pair];
+  // Word selects, one copy for every 32 bits
+  for (genvar g = 0; g < 4; g++) begin : g_word_group
+    (* keep *) logic [1:0] low_pair;
+    (* keep *) logic [1:0] high_pair;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      low_pair <= word_low[1:0];
+      high_pair <= word_high[1:0];
+    end
+
+    assign data_low[32 * g +: 32] = pair_data[low_pair][32 * g +: 32];
+    assign data_high[32 * g +: 32] = pair_data[high_pair][32 * g +: 32];
+  end
 
 endmodule

@@ -72,7 +72,7 @@ module iti_llr_path #(
   logic [1:0]       arrive_valid;
   logic [3:0]       arrive_sector;
   logic [1:0][13:0] arrive_index;
-  logic [1:0]       arrive_scale;
+  logic [7:0][1:0]  arrive_scale;
 
   iti_reader #(
     .TAPS(TAPS)
@@ -144,7 +144,7 @@ module iti_llr_path #(
   for (genvar m = 0; m < 8; m++) begin : g_mapper
     iti_mapper u_mapper (
       .llr(aligned_llr[m]),
-      .scale(arrive_scale),
+      .scale(arrive_scale[m]),
       .symbol(arrive_sym[m / 4][m % 4]),
       .variance(arrive_var[m / 4][m % 4])
     );

@@ -29,7 +29,7 @@ module iti_reader #(
   output logic [1:0]       arrive_valid,
   output logic [3:0]       arrive_sector,
   output logic [1:0][13:0] arrive_index,
-  output logic [1:0]       arrive_scale
+  output logic [7:0][1:0]  arrive_scale
 );
 
   localparam int NWIN = (TAPS + 6) / 4;
@@ -304,7 +304,18 @@ module iti_reader #(
     arrive_sector <= stage1_sector;
     arrive_index[0] <= stage1_index;
     arrive_index[1] <= stage1_index + 14'd1;
-    arrive_scale <= stage1_scale;
+  end
+
+  // One scale copy for each mapper, so that the table lookups do not wait on one loaded register
+  for (genvar m = 0; m < 8; m++) begin : g_scale_copy
+    (* keep *) logic [1:0] scale_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      scale_copy <= stage1_scale;
+    end
+
+    assign arrive_scale[m] = scale_copy;
   end
 
   assign align_shift = stage1_shift;

@@ -122,22 +122,24 @@ module iti_taps #(
     .gclk(accumulator_clk)
   );
 
-  logic [2:0] active_step;
-
-  always_ff @(posedge accumulator_clk) begin
-    if (rst) begin
-      active_step <= '0;
-    end else if (start) begin
-      active_step <= init_step;
-    end
-  end
-
   (* stage = "U2" *) logic signed [22:0] u2_accumulator [TAPS];
 
   for (genvar t = 0; t < TAPS; t++) begin : g_accumulator
     logic signed [15:0] increment;
     logic signed [23:0] total;
     logic signed [22:0] saturated;
+
+    // One step copy for each tap's shifter, since one register would drive every tap's 16 shift selects
+    (* keep *) logic [2:0] active_step;
+
+    (* keep *)
+    always_ff @(posedge accumulator_clk) begin
+      if (rst) begin
+        active_step <= '0;
+      end else if (start) begin
+        active_step <= init_step;
+      end
+    end
 
     assign increment = 16'(u1_sum[t]) <<< (3'd7 - active_step);
 

@@ -40,3 +40,33 @@ scheme = "other"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the synchronizers are bypassed and the tester drives the resets"
+
+# Functional ports keep their functional budgets while the chains shift
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+# The chains are idle in functional mode and keep the sample-side budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]

@@ -1,0 +1,88 @@
+# PHYSICAL DESIGN
+
+DESIGN := iti_canceller
+DESIGN_DIR ?= build/$(DESIGN)
+THREADS ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+OPENROAD := openroad -no_init -exit
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+export DESIGN_DIR THREADS RTL_FILES
+.DEFAULT_GOAL := place
+
+SYNTH_INPUTS := flow/synth.tcl $(RTL_FILES)
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/settings.tcl flow/report.tcl flow/image.py constraints/func.sdc $(DESIGN_DIR)/synth.sha256
+PDN_INPUTS := flow/pdn.tcl flow/settings.tcl constraints/func.sdc $(DESIGN_DIR)/floorplan.sha256
+PLACE_INPUTS := flow/place.tcl flow/clock_port.tcl flow/settings.tcl flow/report.tcl flow/image.py constraints/func.sdc $(DESIGN_DIR)/pdn.sha256
+
+# A stage reruns when the hash of its inputs and tool differs from the one kept beside its output, not when
+# a file is newer, so a fresh checkout over a current build folder rebuilds nothing.
+# Arguments: stage name, output, inputs, tool version command, command.
+define stage
+	@mkdir -p $(DESIGN_DIR)
+	@hash=$$({ sha256sum $(3); $(4); } | sha256sum | cut -d ' ' -f 1); \
+	if [ -f $(DESIGN_DIR)/$(2) ] && [ "$$(cat $(DESIGN_DIR)/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running, log in $(DESIGN_DIR)/$(1).log"; \
+	  rm -f $(DESIGN_DIR)/$(1).sha256; \
+	  ( $(5) ) > $(DESIGN_DIR)/$(1).log 2>&1 || { tail -30 $(DESIGN_DIR)/$(1).log; exit 1; }; \
+	  echo $$hash > $(DESIGN_DIR)/$(1).sha256; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-fault
+
+synth:
+	$(call stage,synth,synth.v,$(SYNTH_INPUTS),yosys -V,TMPDIR=/tmp yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,floorplan.odb,$(FLOORPLAN_INPUTS),openroad -version,$(OPENROAD) flow/floorplan.tcl && $(PYTHON) flow/image.py floorplan)
+
+pdn: floorplan
+	$(call stage,pdn,pdn.odb,$(PDN_INPUTS),openroad -version,$(OPENROAD) flow/pdn.tcl)
+
+# An SDC name that matches nothing is only a warning in OpenSTA, so the log is searched for it
+SDC_UNMATCHED := ^\[WARNING STA-[0-9]+\] .* not found
+
+place: pdn
+	$(call stage,place,place.odb,$(PLACE_INPUTS),openroad -version,$(OPENROAD) flow/place.tcl && { grep -E '$(SDC_UNMATCHED)' $(DESIGN_DIR)/place.log > $(DESIGN_DIR)/place.unmatched; test ! -s $(DESIGN_DIR)/place.unmatched; } && $(PYTHON) flow/image.py place)
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a placed database whose first SRAM is turned to R0
+check-floorplan-fault: place
+	$(OPENROAD) scripts/fault_floorplan.tcl
+	! PLACED_DB=$(DESIGN_DIR)/fault/place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(DESIGN_DIR)/fault/check.log 2>&1
+	grep -q "FAIL orientation" $(DESIGN_DIR)/fault/check.log
+	@echo "check_floorplan failed on the turned SRAM, as it must"
+
+include flow/backend.mk
+include scripts/checks.mk
+
+# VERIFICATION
+
+.PHONY: bench cases table-check ci signoff
+
+bench:
+	bash tests/run_bench.sh
+
+# The vectors are generated from the model and committed
+cases:
+	python3 tests/gen_cases.py
+
+table-check:
+	python3 model/symbol_table.py --check-only
+
+ci:
+	bash scripts/ci.sh
+
+# SIGN-OFF
+# Rebuilds every stage that is out of date, then runs the sign-off command and the project's own checks
+
+signoff: handoff
+	status=0; \
+	signoff run signoff/iti_canceller.toml -j 8 || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+

@@ -1,0 +1,264 @@
+# CONSTRAINTS
+set scan_en_free 1
+set sdc_file constraints/func.sdc
+source flow/settings.tcl
+source flow/report.tcl
+source flow/timing.tcl
+read_db $design_dir/place.odb
+apply_design_settings
+read_sdc $sdc_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own and clock them well before the
+# registers, so their clock pins are taken off and hung on the register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {![get_property [get_pins [$iterm getName]] is_clock]} continue
+    set registers {}
+    foreach load [$net getITerms] {
+      set master [[[$load getInst] getMaster] getName]
+      if {[string match DFF* $master] || [string match SDF* $master]} {
+        lappend registers $load
+      }
+    }
+    if {![llength $registers]} {
+      puts "SRAM clock pin [$iterm getName] shares its net with no register and stays on the tree builder's macro tree"
+      continue
+    }
+    lappend sram_pins [list $iterm $registers]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# Clusters of 20 sinks within 30 um hold each leaf net near 20 fF, which a BUFx12 or BUFx16f drives well
+# under the 60 ps clock-pin slew at the typical corner, and a buffer every 60 um of M5 keeps the trunk's
+# slew below that of a leaf. The tree gets no non-default rule, because repair_timing then stops with
+# ODB-0445.
+clock_tree_synthesis \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 60 \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin gets a buffer of its own, fed from the tree one level above the leaf buffer that
+# clocks the nearest register of its former net. The SRAM then switches one buffer stage ahead of its
+# registers, which cuts the hold buffers on its 50 ps hold pins and gives the read path that time.
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+foreach entry $sram_pins {
+  lassign $entry iterm registers
+  lassign [center [$iterm getBBox]] x y
+  set nearest ""
+  foreach register $registers {
+    lassign [[$register getInst] getLocation] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $register
+      set best $distance
+    }
+  }
+  set leaf [[[$nearest getNet] getFirstOutput] getInst]
+  set feed [$nearest getNet]
+  if {[is_buffer $leaf]} {
+    set feed [[$leaf findITerm A] getNet]
+    set parent [[$feed getFirstOutput] getInst]
+    if {[is_buffer $parent]} {
+      set feed [[$parent findITerm A] getNet]
+    }
+  }
+  $iterm connect $feed
+  insert_buffer -load_pins [list [$iterm getName]] -buffer_cell [[$leaf getMaster] getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_sram_[[$iterm getInst] getName]
+  puts "SRAM clock pin [$iterm getName] fed from [$feed getName], beside [[$nearest getInst] getName]"
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK PORT BUFFERS
+# The port's BUFx2 would drive the long wire to the tree's root, so a BUFx16f beside each clock pin takes it
+foreach clock {clk ctl_clk} {
+  set port [$block findBTerm $clock]
+  lassign [center [$port getBBox]] x y
+  insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_L \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] -buffer_name clkbuf_port_$clock
+}
+estimate_parasitics -placement
+
+# CONTROL CLOCK INSERTION
+# The crossings between clk and ctl_clk are timed as synchronous paths, so the smaller ctl_clk tree is
+# delayed at its root until its mean arrival matches that of clk at the slow corner.
+set delay_cell BUFx4_ASAP7_75t_L
+set root_net [[[$block findBTerm ctl_clk] getNet] getName]
+lassign [center [[$block findBTerm ctl_clk] getBBox]] x y
+set root_location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]]
+set step 0.0
+set count 0
+while {$count < 40} {
+  set means [clock_means slow]
+  set behind [expr {[dict get $means clk] - [dict get $means ctl_clk]}]
+  if {$count > 0} {
+    set step [expr {$last - $behind}]
+  }
+  if {$behind < $step / 2} break
+  insert_buffer -net $root_net -buffer_cell $delay_cell -location $root_location \
+    -buffer_name clkdly_ctl_clk_$count
+  estimate_parasitics -placement
+  set last $behind
+  incr count
+}
+puts "ctl_clk root delayed by $count $delay_cell, [format %.1f $behind] ps from the clk mean at the slow corner"
+
+# PORT REGISTERS
+# Registers that meet a port through logic only are held near their clock's mean arrival, which the port
+# budgets count from. A leaf net whose port register comes more than 30 ps early at either corner gets a
+# buffer in front of all its sinks.
+set port_registers {}
+foreach pattern {smp_* det_* fill_* axil_*} {
+  set inputs [get_ports -quiet $pattern -filter "direction == input"]
+  set outputs [get_ports -quiet $pattern -filter "direction == output"]
+  set pins {}
+  if {[llength $inputs]} {
+    set pins [concat $pins [get_fanout -from $inputs -endpoints_only -flat]]
+  }
+  if {[llength $outputs]} {
+    set pins [concat $pins [get_fanin -to $outputs -startpoints_only -flat]]
+  }
+  foreach cell [get_cells -quiet -of_objects $pins] {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+    if {[llength $clock_pin]} {
+      dict set port_registers [get_full_name $cell] [list $pattern [get_full_name $clock_pin]]
+    }
+  }
+}
+
+proc port_offsets {pin} {
+  global corner_means
+  set clock [get_full_name [lindex [get_property [get_pins $pin] clocks] 0]]
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [expr {[pin_latency [get_pins $pin] $corner] - [dict get $corner_means $corner $clock]}]
+  }
+  return [list $clock $offsets]
+}
+
+set corner_means {}
+foreach corner {slow fast} {
+  dict set corner_means $corner [clock_means $corner]
+}
+set early_nets {}
+dict for {cell entry} $port_registers {
+  lassign $entry pattern pin
+  lassign [port_offsets $pin] clock offsets
+  if {min([lindex $offsets 0], [lindex $offsets 1]) < -30} {
+    dict set early_nets [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName] 1
+  }
+}
+foreach net [dict keys $early_nets] {
+  set driver [[[$block findNet $net] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  insert_buffer -net $net -buffer_cell $delay_cell \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts "Port registers: [dict size $early_nets] leaf nets delayed by one $delay_cell"
+
+# TIMING REPAIR
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The 15 ps of hold margin covers the move from estimated to extracted parasitics and the few ps by
+# which flat timing at the top reads hold inside a block worse than the block alone.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $design_dir/cts.odb
+
+# REPORTS
+set sram_clock_pins {}
+foreach entry $sram_pins {
+  lappend sram_clock_pins [get_pins [[lindex $entry 0] getName]]
+}
+
+set report [open $design_dir/reports/cts_clocks.rpt w]
+puts $report "CLOCK ARRIVAL (ps, register and SRAM clock pins)"
+puts $report [format "%-8s %-5s %6s %8s %8s %8s %8s %16s" clock corner sinks min mean max skew "SRAM min..max"]
+foreach clock [names [all_clocks]] {
+  set pins [names [all_registers -clock $clock -clock_pins]]
+  foreach pin $sram_clock_pins {
+    if {$clock in [names [get_property $pin clocks]] && [get_full_name $pin] ni $pins} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set pins [get_pins $pins]
+  foreach corner {slow fast} {
+    set times {}
+    set sram_times {}
+    foreach pin $pins {
+      set latency [pin_latency $pin $corner]
+      if {$latency eq ""} continue
+      lappend times $latency
+      if {[get_full_name $pin] in [names $sram_clock_pins]} { lappend sram_times $latency }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [mean_clock_arrival $clock $corner]
+    set sram_range "-"
+    if {[llength $sram_times]} {
+      set sram_range [format "%.1f..%.1f" [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+    }
+    puts $report [format "%-8s %-5s %6d %8.1f %8.1f %8.1f %8.1f %16s" $clock $corner [llength $times] \
+      $low $mean $high [expr {$high - $low}] $sram_range]
+  }
+}
+close $report
+
+set report [open $design_dir/reports/cts_port_registers.rpt w]
+puts $report "PORT REGISTERS (ps from the mean arrival of their clock)"
+puts $report [format "%-8s %-48s %-8s %10s %10s" port register clock slow fast]
+set corner_means {}
+foreach corner {slow fast} {
+  dict set corner_means $corner [clock_means $corner]
+}
+set worst 0.0
+set outside 0
+dict for {cell entry} $port_registers {
+  lassign $entry pattern pin
+  lassign [port_offsets $pin] clock offsets
+  set distance [expr {max(abs([lindex $offsets 0]), abs([lindex $offsets 1]))}]
+  set worst [expr {max($worst, $distance)}]
+  if {$distance > 30} {
+    incr outside
+  }
+  puts $report [format "%-8s %-48s %-8s %10.1f %10.1f" $pattern $cell $clock {*}$offsets]
+}
+puts $report "largest distance from the mean arrival: [format %.1f $worst] ps, registers beyond 30 ps: $outside"
+close $report
+
+report_corner_slack $design_dir/reports/cts_timing.rpt
+report_stage cts

@@ -1,0 +1,96 @@
+# CONSTRAINTS
+set scan_en_free 1
+set sdc_file constraints/func.sdc
+source flow/settings.tcl
+source flow/report.tcl
+source flow/timing.tcl
+read_db $design_dir/route.odb
+apply_design_settings
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+# The violations are judged on the extracted parasitics of extract.tcl, as at sign-off. The SDC goes first,
+# because its port loads count only in a SPEF read after them.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $design_dir/route_$corner.spef
+}
+report_corner_slack $design_dir/reports/eco_before.rpt
+
+proc design_slack {side} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+  return [expr {$path eq "" ? 0.0 : [get_property $path slack]}]
+}
+set setup_slack [design_slack max]
+set hold_slack [design_slack min]
+puts [format "Before the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "No violation, the routed database passes unchanged"
+  write_db $design_dir/eco.odb
+  exit
+}
+
+# REPAIR
+# Each instance's master and place are kept, so that the nets of new, resized and moved cells can be
+# found and rerouted afterwards
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+repair_timing -hold -hold_margin 5 -verbose
+
+# Only new and resized cells are legalized, every other cell is locked in place meanwhile
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+# The wires of every net on a changed cell are removed, so that the router draws them afresh
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
+global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_eco.rpt
+detailed_route -output_drc $design_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "ECO detailed route violations: $violations"
+if {$violations > 0} {
+  write_db $design_dir/eco_violations.odb
+  error "the ECO's detailed route left $violations violations, see $design_dir/reports/eco_drc.rpt"
+}
+
+# OUTPUT
+write_db $design_dir/eco.odb

@@ -1,0 +1,44 @@
+# CONSTRAINTS
+set scan_en_free 1
+set sdc_file constraints/func.sdc
+source flow/settings.tcl
+read_db $design_dir/eco.odb
+apply_design_settings
+set block [ord::get_db_block]
+set handoff $design_dir/handoff
+file mkdir $handoff
+
+# FILL
+# Plain fillers of each threshold voltage close every gap beside cells of their own implant, and the taps
+# stay where they are. Decap cells are left out, because after routing their M1 can break the spacing to
+# wires.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# DATABASE AND DEF
+write_db $design_dir/final.odb
+write_def $design_dir/final.def
+
+# NETLIST
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $handoff/$design.v
+
+# ABSTRACT
+write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+
+# GDS AND PICTURE
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python flow/stream.py [$block getName] $design_dir/final.def $design_dir/final.gds >@ stdout 2>@ stderr
+exec $python flow/picture.py $design_dir/final.gds $design_dir/reports/final.png >@ stdout 2>@ stderr

@@ -1,0 +1,182 @@
+source flow/settings.tcl
+source flow/report.tcl
+read_db $design_dir/pdn.odb
+apply_design_settings
+read_sdc $sdc_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS
+# scan_replace fails on ASAP7, so every plain flop is swapped for SDFHx1 of the same threshold voltage in
+# the database. The reset synchronizers' flops stay plain and off the chains.
+set scan_enable [$block findNet scan_en]
+set synchronizer_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx1_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> vt]} continue
+  set name [$inst getName]
+  if {[string match *.sync_q* $name] || [string match *.late_q* $name]} {
+    lappend synchronizer_flops $name
+    continue
+  }
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+}
+global_connect
+puts "Reset synchronizer flops kept plain: [lsort $synchronizer_flops]"
+
+# HIGH-FANOUT NETS
+# Gain-based buffer trees are built before placement, because the repair inside timing-driven placement
+# strings the loads of scan_en and the resets on one chain of buffers
+repair_design -pre_placement -buffer_gain 4.0
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60
+
+# SCAN CHAINS
+# Each flop's clock is traced back through clock gates and buffers to its port
+source flow/clock_port.tcl
+
+# Flops of a chain, ordered up one half of its area and down the other in 5 um bands, so that the
+# chain starts and ends at the south edge
+proc chain_order {flops} {
+  set by_x [lsort -real -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set order {}
+  foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {1 -1} {
+    set keyed {}
+    foreach flop $part {
+      lassign $flop inst x y
+      set band [expr {int($y / 5.0)}]
+      set along [expr {$band % 2 ? -$x : $x}]
+      lappend keyed [list $inst [expr {$direction * $band}] [expr {$direction * $along}]]
+    }
+    foreach flop [lsort -real -index 1 [lsort -real -index 2 $keyed]] {
+      lappend order [lindex $flop 0]
+    }
+  }
+  return $order
+}
+
+# Chains 0 to 6 take the clk flops in seven stripes from west to east, and chain 7 the ctl_clk flops
+set domains [dict create clk {} ctl_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $port]} {
+    error "scan flop [$inst getName] is clocked from '$port'"
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  dict lappend domains $port [list $inst $x $y]
+}
+set chains {}
+set core_flops [lsort -real -index 1 [dict get $domains clk]]
+set length [expr {int(ceil([llength $core_flops] / 7.0))}]
+for {set chain 0} {$chain < 7} {incr chain} {
+  lappend chains [chain_order [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
+}
+lappend chains [chain_order [dict get $domains ctl_clk]]
+
+# The scan outputs are tied low in the RTL. The tie cell and buffers in front of each port are removed,
+# and the port then takes the chain's last flop.
+proc untie {port} {
+  set net [$port getNet]
+  $port disconnect
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      break
+    }
+    if {$driver eq "" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      error "[$port getName] is not tied off"
+    }
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set chain 0
+foreach flops $chains {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  untie $scan_out
+  $scan_out connect $previous
+  puts "Scan chain $chain: [llength $flops] flops"
+  incr chain
+}
+
+# Chain order for the shift test, a chain number and a flop a line from scan_in to scan_out
+set order [open $design_dir/reports/scan_chains.txt w]
+set chain 0
+foreach flops $chains {
+  foreach flop $flops {
+    puts $order "$chain [string map {\\ {}} [$flop getName]]"
+  }
+  incr chain
+}
+close $order
+
+# CONSTRAINT CHECK
+# With the chains stitched every port is connected, so an endpoint or input that the functional SDC does not
+# reach stops the flow here
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay]} {
+  error "the functional SDC leaves endpoints, clocks or input delays unset"
+}
+
+# PORT BUFFERS AND DESIGN REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# OUTPUT
+estimate_parasitics -placement
+report_stage place
+write_db $design_dir/place.odb
+write_sdc $design_dir/place.sdc

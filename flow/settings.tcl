@@ -1,0 +1,43 @@
+set design iti_canceller
+set design_dir $::env(DESIGN_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set_thread_count $::env(THREADS)
+file mkdir $design_dir/reports
+
+# CORNERS
+source $platform/liberty_suppressions.tcl
+# The SRAM has a typical view only, so it stands in at both corners and carries a wider derate in the SDC
+define_corners slow fast
+set vt_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group date} $vt_groups {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+}
+
+# DESIGN SETTINGS
+# Applied once the design and its tracks exist. Scan flops and clock gates come from the flow and the RTL
+# only, and DFFHQx4 has no scan twin. The fanout limit keeps the resizer splitting the loads of scan_en,
+# the resets and the start and step registers. M8 and M9 get the extraction rules' resistance, which the
+# platform leaves out and the grid analysis needs. Signals stay on M1 to M7, and M8 and M9 are left to the
+# grid.
+proc apply_design_settings {} {
+  global platform
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TIE*}
+  set_max_fanout 20 [current_design]
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# CONSTRAINTS
+# Sessions of the flow read the functional SDC with scan_en free
+set scan_en_free 1
+set sdc_file constraints/func.sdc

@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who
-had no part in it and got only the requirements and the plan. They worked
-concrete cases through it and reported the faults that they could show. The
-plan was fixed as listed, and the specification carries every fix. Runs named
-below are runs of the top-level testbench (``tb/iti_canceller_tb.sv``) unless
-they name a flow stage or script.
+The plan was reviewed twice before design work. Each review worked concrete
+cases through the requirements and the plan and reported the faults that it
+could show. The plan was fixed as listed, and the specification carries every
+fix. Runs named below are runs of the top-level testbench
+(``tb/iti_canceller_tb.sv``) unless they name a flow stage or script.
 
 First review
 ------------

@@ -5,8 +5,8 @@ export PYTHON_EXE
 
 BACKEND_TCL := flow/settings.tcl flow/report.tcl flow/timing.tcl constraints/func.sdc
 CTS_INPUTS := flow/cts.tcl $(BACKEND_TCL) $(DESIGN_DIR)/place.sha256
-GLOBAL_ROUTE_INPUTS := flow/route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/cts.sha256
-ROUTE_INPUTS := flow/route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/cts.sha256
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/cts.sha256
+ROUTE_INPUTS := flow/route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/global_route.sha256
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(DESIGN_DIR)/route.sha256
 FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py flow/picture.py \
   $(BACKEND_TCL) $(DESIGN_DIR)/eco.sha256
@@ -18,11 +18,11 @@ KLAYOUT_VERSION := $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__versi
 cts: place
 	$(call stage,cts,cts.odb,$(CTS_INPUTS),openroad -version,$(OPENROAD) flow/cts.tcl)
 
-# Global route alone, to judge congestion and slack before detailed routing is paid for
+# Congestion and slack are judged at global route, before detailed routing is paid for
 global_route: cts
-	$(call stage,global_route,global_route.odb,$(GLOBAL_ROUTE_INPUTS),openroad -version,GLOBAL_ROUTE_ONLY=1 $(OPENROAD) flow/route.tcl)
+	$(call stage,global_route,global_route.odb,$(GLOBAL_ROUTE_INPUTS),openroad -version,$(OPENROAD) flow/global_route.tcl)
 
-route: cts
+route: global_route
 	$(call stage,route,route.odb,$(ROUTE_INPUTS),openroad -version,$(OPENROAD) flow/route.tcl)
 
 eco: route

@@ -41,20 +41,22 @@ floorplan: synth
 pdn: floorplan
 	$(call stage,pdn,pdn.odb,$(PDN_INPUTS),openroad -version,$(OPENROAD) flow/pdn.tcl)
 
-# An SDC name that matches nothing is only a warning in OpenSTA, so the log is searched for it
-SDC_UNMATCHED := ^\[WARNING STA-[0-9]+\] .* not found
+# An SDC name that matches nothing is only a warning in OpenSTA, so the log is searched for it. Liberty
+# warnings that an arc is not found in the other corner's cell name no object in quotes and are not counted.
+SDC_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*'[^']*' not found
 
 place: pdn
-	$(call stage,place,place.odb,$(PLACE_INPUTS),openroad -version,$(OPENROAD) flow/place.tcl && { grep -E '$(SDC_UNMATCHED)' $(DESIGN_DIR)/place.log > $(DESIGN_DIR)/place.unmatched; test ! -s $(DESIGN_DIR)/place.unmatched; } && $(PYTHON) flow/image.py place)
+	$(call stage,place,place.odb,$(PLACE_INPUTS),openroad -version,$(OPENROAD) flow/place.tcl && { grep -E "$(SDC_UNMATCHED)" $(DESIGN_DIR)/place.log > $(DESIGN_DIR)/place.unmatched; test ! -s $(DESIGN_DIR)/place.unmatched; } && $(PYTHON) flow/image.py place)
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a placed database whose first SRAM is turned to R0
 check-floorplan-fault: place
-	$(OPENROAD) scripts/fault_floorplan.tcl
-	! PLACED_DB=$(DESIGN_DIR)/fault/place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(DESIGN_DIR)/fault/check.log 2>&1
-	grep -q "FAIL orientation" $(DESIGN_DIR)/fault/check.log
+	FAULT_ODB=$(CHECKS_DIR)/fault/floorplan/place.odb $(OPENROAD) scripts/fault_floorplan.tcl
+	! PLACED_DB=$(CHECKS_DIR)/fault/floorplan/place.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CHECKS_DIR)/fault/floorplan/check.log 2>&1
+	grep -q "FAIL orientation" $(CHECKS_DIR)/fault/floorplan/check.log
 	@echo "check_floorplan failed on the turned SRAM, as it must"
 
 include flow/backend.mk

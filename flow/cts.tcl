@@ -53,9 +53,10 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own, fed from the tree one level above the leaf buffer that
-# clocks the nearest register of its former net. The SRAM then switches one buffer stage ahead of its
-# registers, which cuts the hold buffers on its 50 ps hold pins and gives the read path that time.
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer that clocks the nearest register of
+# its former net, fed from the same net. The SRAM then switches a little ahead of its registers, by the
+# leaf net's wire, which helps the read path. Fed one level higher, the SRAMs came 45 ps ahead and broke
+# the 80 ps skew limit.
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -80,10 +81,6 @@ foreach entry $sram_pins {
   set feed [$nearest getNet]
   if {[is_buffer $leaf]} {
     set feed [[$leaf findITerm A] getNet]
-    set parent [[$feed getFirstOutput] getInst]
-    if {[is_buffer $parent]} {
-      set feed [[$parent findITerm A] getNet]
-    }
   }
   $iterm connect $feed
   insert_buffer -load_pins [list [$iterm getName]] -buffer_cell [[$leaf getMaster] getName] \
@@ -106,6 +103,50 @@ foreach clock {clk ctl_clk} {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] -buffer_name clkbuf_port_$clock
 }
 estimate_parasitics -placement
+
+# LEAF BALANCE
+# The tree builder leaves the leaves of dense regions behind the rest: at the first tree, the 1,000
+# product registers of the estimate stage in the west half came 40 to 50 ps after the other registers,
+# because their tree nets drive up to 18 leaf buffers each. Every leaf net whose mean sink arrival at the
+# slow corner lies more than 20 ps before the latest gets a copy of its driver in front of its sinks, until
+# none does. The target stays that of the tree as built, so that a leaf that overshoots cannot raise it. A
+# BUFx4 there was too weak for a leaf of 20 sinks and added up to 80 ps.
+proc leaf_means {} {
+  set sinks {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend sinks [[$iterm getNet] getName] $pin
+  }
+  set means {}
+  dict for {net pins} $sinks {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [pin_latency $pin slow]}]
+    }
+    dict set means $net [expr {$total / [llength $pins]}]
+  }
+  return $means
+}
+
+set target [tcl::mathfunc::max {*}[dict values [leaf_means]]]
+for {set round 0} {$round < 4} {incr round} {
+  set means [leaf_means]
+  set delayed 0
+  dict for {net mean} $means {
+    if {$mean > $target - 20} continue
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set master [expr {[is_buffer $driver] ? [[$driver getMaster] getName] : "BUFx12f_ASAP7_75t_L"}]
+    insert_buffer -net $net -buffer_cell $master \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbal_${round}_$delayed
+    incr delayed
+  }
+  puts [format "Leaf balance round %d: %d of %d leaf nets delayed, latest leaf mean %.1f ps, target %.1f ps" \
+    $round $delayed [dict size $means] [tcl::mathfunc::max {*}[dict values $means]] $target]
+  if {!$delayed} break
+  estimate_parasitics -placement
+}
 
 # CONTROL CLOCK INSERTION
 # The crossings between clk and ctl_clk are timed as synchronous paths, so the smaller ctl_clk tree is
@@ -133,8 +174,8 @@ puts "ctl_clk root delayed by $count $delay_cell, [format %.1f $behind] ps from 
 
 # PORT REGISTERS
 # Registers that meet a port through logic only are held near their clock's mean arrival, which the port
-# budgets count from. A leaf net whose port register comes more than 30 ps early at either corner gets a
-# buffer in front of all its sinks.
+# budgets count from. After the leaf balance a port register can only be early, and a leaf net whose port
+# register comes more than 25 ps early at either corner gets a buffer in front of all its sinks.
 set port_registers {}
 foreach pattern {smp_* det_* fill_* axil_*} {
   set inputs [get_ports -quiet $pattern -filter "direction == input"]
@@ -164,15 +205,20 @@ proc port_offsets {pin} {
   return [list $clock $offsets]
 }
 
-set corner_means {}
-foreach corner {slow fast} {
-  dict set corner_means $corner [clock_means $corner]
+proc update_means {} {
+  global corner_means
+  set corner_means {}
+  foreach corner {slow fast} {
+    dict set corner_means $corner [clock_means $corner]
+  }
 }
+
+update_means
 set early_nets {}
 dict for {cell entry} $port_registers {
   lassign $entry pattern pin
   lassign [port_offsets $pin] clock offsets
-  if {min([lindex $offsets 0], [lindex $offsets 1]) < -30} {
+  if {min([lindex $offsets 0], [lindex $offsets 1]) < -25} {
     dict set early_nets [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName] 1
   }
 }
@@ -241,10 +287,7 @@ close $report
 set report [open $design_dir/reports/cts_port_registers.rpt w]
 puts $report "PORT REGISTERS (ps from the mean arrival of their clock)"
 puts $report [format "%-8s %-48s %-8s %10s %10s" port register clock slow fast]
-set corner_means {}
-foreach corner {slow fast} {
-  dict set corner_means $corner [clock_means $corner]
-}
+update_means
 set worst 0.0
 set outside 0
 dict for {cell entry} $port_registers {

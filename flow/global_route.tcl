@@ -23,24 +23,34 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # Congestion is judged here, before detailed routing is paid for. The router runs to the end with
 # congestion allowed, so that the overflow is reported, and the stage then stops on any overflow.
 pin_access
-utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations 100 \
-  -congestion_report_file $design_dir/reports/congestion.rpt -verbose
-set routing_log [utl::teeStringEnd]
-set overflow ""
-foreach line [split $routing_log \n] {
-  if {[regexp {^Total\s+(.*)$} $line -> columns]} {
-    set overflow [lindex $columns end]
+
+# Routes the whole design with congestion allowed and returns the total overflow of the last table
+proc route_all {report} {
+  utl::teeStringBegin
+  global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report -verbose
+  set overflow ""
+  foreach line [split [utl::teeStringEnd] \n] {
+    if {[regexp {^Total\s+(.*)$} $line -> columns]} {
+      set overflow [lindex $columns end]
+    }
+  }
+  if {$overflow eq ""} {
+    error "global route printed no congestion table"
+  }
+  return $overflow
+}
+
+proc stop_on_overflow {overflow report} {
+  global design_dir
+  puts "Global route overflow: $overflow"
+  if {$overflow != 0} {
+    write_db $design_dir/route_congested.odb
+    error "global route left $overflow overflow, see $report"
   }
 }
-if {$overflow eq ""} {
-  error "global route printed no congestion table"
-}
-puts "Global route overflow: $overflow"
-if {$overflow != 0} {
-  write_db $design_dir/route_congested.odb
-  error "global route left $overflow overflow, see $design_dir/reports/congestion.rpt"
-}
+
+set report $design_dir/reports/congestion.rpt
+stop_on_overflow [route_all $report] $report
 
 # REPAIR AT GLOBAL ROUTE
 estimate_parasitics -global_routing
@@ -55,7 +65,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
   detailed_placement
   check_placement
-  global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_repair.rpt
+  # The incremental route stopped on congestion that the first route clears in ten extra iterations, so the
+  # repaired design is routed again from the start.
+  global_route -end_incremental -allow_congestion
+  set report $design_dir/reports/congestion_repair.rpt
+  stop_on_overflow [route_all $report] $report
   estimate_parasitics -global_routing
   report_stage global_route_repair
 }

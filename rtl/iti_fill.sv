@@ -22,13 +22,18 @@ module iti_fill (
   // SKID BUFFER
 
   logic [1:0] count;
+  logic [1:0] count_idle;
+  logic [1:0] count_valid;
   logic [1:0] count_next;
   logic       head;
   logic       tail;
   logic       accept;
 
+  // Both outcomes are formed from registers, so that fill_tvalid only selects between them
   assign accept = fill_tvalid & fill_tready;
-  assign count_next = count + {1'b0, accept} - {1'b0, write_grant};
+  assign count_idle = count - {1'b0, write_grant};
+  assign count_valid = count_idle + {1'b0, fill_tready};
+  assign count_next = fill_tvalid ? count_valid : count_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -47,7 +52,7 @@ module iti_fill (
     if (rst_early | rst) begin
       fill_tready <= 1'b0;
     end else begin
-      fill_tready <= count_next != 2'd2;
+      fill_tready <= fill_tvalid ? (count_valid != 2'd2) : (count_idle != 2'd2);
     end
   end
 
@@ -60,7 +65,8 @@ module iti_fill (
     logic [127:0] data;
     logic         last;
 
-    assign entry_enable = rst | (accept & (tail == 1'(e)));
+    // Ready alone opens the free slot, because a gate enable behind the fill_tvalid port missed the gating check
+    assign entry_enable = rst | (fill_tready & (tail == 1'(e)));
 
     iti_clock_gate u_gate (
       .clk(clk),

@@ -71,6 +71,8 @@ module iti_llr_buffer (
   for (genvar g = 0; g < 4; g++) begin : g_word_group
     (* keep *) logic [1:0] low_pair;
     (* keep *) logic [1:0] high_pair;
+    logic [127:0]          low_word;
+    logic [127:0]          high_word;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -78,8 +80,10 @@ module iti_llr_buffer (
       high_pair <= word_high[1:0];
     end
 
-    assign data_low[32 * g +: 32] = pair_data[low_pair][32 * g +: 32];
-    assign data_high[32 * g +: 32] = pair_data[high_pair][32 * g +: 32];
+    assign low_word = pair_data[low_pair];
+    assign high_word = pair_data[high_pair];
+    assign data_low[32 * g +: 32] = low_word[32 * g +: 32];
+    assign data_high[32 * g +: 32] = high_word[32 * g +: 32];
   end
 
 endmodule

@@ -7,7 +7,7 @@ set max_fanout 16
 # Name pattern and number of registers of each group at TAPS = 9
 set groups {
   tap             {^u_datapath\.u_taps\.u2_accumulator\[}                     207
-  error_sign      {^u_datapath\.u_taps\.(\S+\.)?err_sign_copy}                20
+  error_sign      {^u_datapath\.u_taps\.(\S+\.)?err_sign_copy}                36
   delayed_symbol  {^u_datapath\.(e1|e2|residual)_symbol\[}                    252
   window          {^u_llr_path\.u_queue\.window_(sym|var)\[}                  168
   first_window    {^u_llr_path\.u_queue\.g_slot\[[0-9]+\]\.entry_(sym|var)\[} 224

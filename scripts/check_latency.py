@@ -14,7 +14,7 @@ ACCUMULATOR_BITS = 23
 TAP = re.compile(r"^u_datapath\.u_taps\.u2_accumulator\[")
 ERROR_SIGN = re.compile(r"^u_datapath\.u_taps\.(\S+\.)?err_sign_copy")
 TAP_REGISTERS = TAPS * ACCUMULATOR_BITS
-SIGN_REGISTERS = 4 * (TAPS + 1) // 2
+SIGN_REGISTERS = 4 * TAPS
 
 
 def tap_index(name):

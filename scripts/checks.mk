@@ -73,3 +73,72 @@ check-reset:
 # TAPS STUDY
 taps-study:
 	RTL_FILES="$(RTL_FILES)" python3 scripts/taps_study.py $(CHECKS_DIR)/taps
+
+# FAULTS
+# Each check runs unchanged on a bad input in a folder of its own and must fail with the message of the planted fault
+FAULT_DIR := $(CHECKS_DIR)/fault
+FAULT_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(FAULT_DIR)
+
+.PHONY: checks-faults check-clock-tree-fault check-latency-fault check-stage-slack-fault check-fanout-fault \
+  check-vt-fault check-scan-fault check-reset-fault
+
+checks-faults: check-clock-tree-fault check-latency-fault check-stage-slack-fault check-fanout-fault check-vt-fault \
+  check-scan-fault check-reset-fault
+
+# Buffers ahead of the latest clk leaf in a copy of the CTS database open the skew at both corners
+check-clock-tree-fault:
+	CORNER=slow ODB=$(CTS_ODB) SDC=$(CHECK_SDC) FAULT_ODB=$(FAULT_DIR)/clock-tree/cts.odb \
+	  $(CHECK_OPENROAD) scripts/fault_clock_tree.tcl
+	! $(FAULT_MAKE) check-clock-tree CLOCK_TREE_ODB=$(FAULT_DIR)/clock-tree/cts.odb > $(FAULT_DIR)/clock-tree/check.log 2>&1
+	awk '$$1 == "clk" && $$2 == "skew" {print; over += $$3 > $$4} END {exit over != 2}' $(FAULT_DIR)/clock-tree/check.log
+	@echo "check-clock-tree failed on the delayed leaf at both corners, as it must"
+
+# An extra register ahead of det_residual[0] makes the path from smp_data 5 stages long
+check-latency-fault:
+	mkdir -p $(FAULT_DIR)/latency
+	python3 scripts/fault_latency.py $(SYNTH_NETLIST) $(FAULT_DIR)/latency/synth.v
+	! $(FAULT_MAKE) check-latency SYNTH_NETLIST=$(FAULT_DIR)/latency/synth.v > $(FAULT_DIR)/latency/check.log 2>&1
+	grep -E "^smp_data to det_residual +5 +4$$" $(FAULT_DIR)/latency/check.log
+	@echo "check-latency failed on the extra register, as it must"
+
+# Buffers ahead of the worst U2 register in a copy of the placed database widen the spread of stage slacks
+check-stage-slack-fault:
+	CORNER=slow ODB=$(PLACED_ODB) SDC=$(CHECK_SDC) FAULT_ODB=$(FAULT_DIR)/stage-slack/place.odb \
+	  $(CHECK_OPENROAD) scripts/fault_stage_slack.tcl
+	! $(FAULT_MAKE) check-stage-slack STAGE_SLACK_ODB=$(FAULT_DIR)/stage-slack/place.odb \
+	  > $(FAULT_DIR)/stage-slack/check.log 2>&1
+	grep "^U2 " $(FAULT_DIR)/stage-slack/check.log | grep -F -- "$$(cat $(FAULT_DIR)/stage-slack/endpoint.txt)"
+	awk '$$1 == "spread" && $$2 > $$4 {print; found = 1} END {exit !found}' $(FAULT_DIR)/stage-slack/check.log
+	@echo "check-stage-slack failed on the delayed U2 register, as it must"
+
+# The nine error-sign copies of lane 0 are merged onto copy 0 in a copy of the placed database
+check-fanout-fault:
+	ODB=$(PLACED_ODB) FAULT_ODB=$(FAULT_DIR)/fanout/place.odb $(CHECK_OPENROAD) scripts/fault_fanout.tcl
+	! $(FAULT_MAKE) check-fanout FANOUT_ODBS=$(FAULT_DIR)/fanout/place.odb > $(FAULT_DIR)/fanout/check.log 2>&1
+	awk '$$1 == "error_sign" && index($$4, "g_sign_lane[0].g_sign_copy[0].") {worst = $$3; line = $$0} \
+	  $$1 == "limit" {limit = $$2} END {print line; exit !(limit && worst > limit)}' $(FAULT_DIR)/fanout/check.log
+	@echo "check-fanout failed on the merged error-sign copies, as it must"
+
+# 40% of the logic cells turn SLVT in a copy of the placed database
+check-vt-fault:
+	ODB=$(PLACED_ODB) FAULT_ODB=$(FAULT_DIR)/vt/place.odb $(CHECK_OPENROAD) scripts/fault_vt.tcl
+	! $(FAULT_MAKE) check-vt VT_ODBS=$(FAULT_DIR)/vt/place.odb > $(FAULT_DIR)/vt/check.log 2>&1
+	awk '$$1 == "SLVT" && $$2 == "limit" {limit = $$3 + 0} $$1 == "SLVT" && $$2 != "limit" {share = $$3 + 0; line = $$0} \
+	  END {print line; exit !(limit && share > limit)}' $(FAULT_DIR)/vt/check.log
+	@echo "check-vt failed on the SLVT share, as it must"
+
+# Two flops of chain 3 trade places in a netlist written from a copy of the placed database
+check-scan-fault:
+	ODB=$(PLACED_ODB) SCAN_REPORT=$(SCAN_REPORT) FAULT_NETLIST=$(FAULT_DIR)/scan/iti_canceller.v \
+	  $(CHECK_OPENROAD) scripts/fault_scan.tcl
+	! $(FAULT_MAKE) check-scan FINAL_NETLIST=$(FAULT_DIR)/scan/iti_canceller.v > $(FAULT_DIR)/scan/check.log 2>&1
+	grep -x "chain 3: netlist and scan report differ from position 10" $(FAULT_DIR)/scan/check.log
+	@echo "check-scan failed on the reordered chain, as it must"
+
+# axil_bvalid loses its reset value in a copy of the RTL, so it is unknown after reset
+check-reset-fault:
+	python3 scripts/fault_reset.py $(FAULT_DIR)/reset/rtl $(RTL_FILES)
+	! $(FAULT_MAKE) check-reset RTL_FILES="$(addprefix $(FAULT_DIR)/reset/rtl/,$(notdir $(RTL_FILES)))" \
+	  > $(FAULT_DIR)/reset/check.log 2>&1
+	grep -m 1 "axil_bvalid is unknown" $(FAULT_DIR)/reset/check.log
+	@echo "check-reset failed on the missing reset value, as it must"

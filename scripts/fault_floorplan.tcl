@@ -10,5 +10,5 @@ foreach inst [$block getInsts] {
     $inst setOrient R0
   }
 }
-file mkdir $design_dir/fault
-write_db $design_dir/fault/place.odb
+file mkdir [file dirname $::env(FAULT_ODB)]
+write_db $::env(FAULT_ODB)

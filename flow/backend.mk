@@ -4,7 +4,7 @@ PYTHON_EXE ?= python3
 export PYTHON_EXE
 
 BACKEND_TCL := flow/settings.tcl flow/report.tcl flow/timing.tcl constraints/func.sdc
-CTS_INPUTS := flow/cts.tcl $(BACKEND_TCL) $(DESIGN_DIR)/place.sha256
+CTS_INPUTS := flow/cts.tcl flow/sram_skew.tcl $(BACKEND_TCL) $(DESIGN_DIR)/place.sha256
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/cts.sha256
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/global_route.sha256
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(DESIGN_DIR)/route.sha256

@@ -52,6 +52,44 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# CLOCK GATES
+# The tree builder delays the register tree with delay buffers of its own to match the trees below the
+# clock gates, which put the latest registers at 340 ps at the slow corner. The delay buffers are removed,
+# and every clock gate moves two levels up the tree, so that the gated trees start about 45 ps earlier.
+# The leaf balance below evens out the rest.
+proc bypass {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+set delay_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
+foreach name $delay_buffers {
+  bypass [$block findInst $name]
+}
+puts "Tree builder's delay buffers removed: [llength $delay_buffers]"
+
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set feed [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+  }
+  incr gates
+}
+puts "Clock gates moved up the tree: $gates"
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer that clocks the nearest register of
 # its former net, fed from the same net. The SRAM then switches a little ahead of its registers, by the
@@ -108,9 +146,9 @@ estimate_parasitics -placement
 # The tree builder leaves the leaves of dense regions behind the rest: at the first tree, the 1,000
 # product registers of the estimate stage in the west half came 40 to 50 ps after the other registers,
 # because their tree nets drive up to 18 leaf buffers each. Every leaf net whose mean sink arrival at the
-# slow corner lies more than 20 ps before the latest gets a copy of its driver in front of its sinks, until
-# none does. The target stays that of the tree as built, so that a leaf that overshoots cannot raise it. A
-# BUFx4 there was too weak for a leaf of 20 sinks and added up to 80 ps.
+# slow corner lies more than 30 ps before the latest gets a copy of its driver in front of its sinks, until
+# none does. A copy adds 20 to 35 ps, and the target stays that of the tree as built, so that a leaf that
+# overshoots cannot raise it. A BUFx4 there was too weak for a leaf of 20 sinks and added up to 80 ps.
 proc leaf_means {} {
   set sinks {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -134,7 +172,7 @@ for {set round 0} {$round < 4} {incr round} {
   set means [leaf_means]
   set delayed 0
   dict for {net mean} $means {
-    if {$mean > $target - 20} continue
+    if {$mean > $target - 30} continue
     set driver [[[$block findNet $net] getFirstOutput] getInst]
     lassign [$driver getLocation] x y
     set master [expr {[is_buffer $driver] ? [[$driver getMaster] getName] : "BUFx12f_ASAP7_75t_L"}]
@@ -222,11 +260,13 @@ dict for {cell entry} $port_registers {
     dict set early_nets [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName] 1
   }
 }
+set count 0
 foreach net [dict keys $early_nets] {
   set driver [[[$block findNet $net] getFirstOutput] getInst]
   lassign [$driver getLocation] x y
   insert_buffer -net $net -buffer_cell $delay_cell \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkdly_port_$count
+  incr count
 }
 puts "Port registers: [dict size $early_nets] leaf nets delayed by one $delay_cell"
 
@@ -239,6 +279,7 @@ estimate_parasitics -placement
 # which flat timing at the top reads hold inside a block worse than the block alone.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+source flow/sram_skew.tcl
 detailed_placement
 check_placement
 estimate_parasitics -placement

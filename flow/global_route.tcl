@@ -11,29 +11,36 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # ROUTING RESOURCES
-# M2 and M3 carry the pin access and most of the demand (over 40% of their tracks at the first global
-# route), so they keep the larger reserve. M5 to M7 were a quarter used or less, and are opened further
-# to draw the long nets up to their lower resistance.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
+# M2 and M3 carry the pin access and most of the demand, so they keep the larger reserve. The design used
+# 26% of the resources at run r3 (M2 and M3 41%, M7 4%), yet the first route needed ten extra iterations
+# to clear local overflow, and in run r4 the repaired route took the SRAM read paths on detours that cost
+# 174 ps. The reserves are therefore lower than the platform's.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.1
 
 # GLOBAL ROUTE
 # Congestion is judged here, before detailed routing is paid for. The router runs to the end with
 # congestion allowed, so that the overflow is reported, and the stage then stops on any overflow.
 pin_access
 
-# Routes the whole design with congestion allowed and returns the total overflow of the last table
-proc route_all {report} {
-  utl::teeStringBegin
-  global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report -verbose
+# Returns the total overflow of the last congestion table in a routing log
+proc overflow_of {log} {
   set overflow ""
-  foreach line [split [utl::teeStringEnd] \n] {
+  foreach line [split $log \n] {
     if {[regexp {^Total\s+(.*)$} $line -> columns]} {
       set overflow [lindex $columns end]
     }
   }
+  return $overflow
+}
+
+# Routes the whole design with congestion allowed and returns its overflow
+proc route_all {report} {
+  utl::teeStringBegin
+  global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report -verbose
+  set overflow [overflow_of [utl::teeStringEnd]]
   if {$overflow eq ""} {
     error "global route printed no congestion table"
   }
@@ -65,11 +72,16 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
   detailed_placement
   check_placement
-  # The incremental route stopped on congestion that the first route clears in ten extra iterations, so the
-  # repaired design is routed again from the start.
-  global_route -end_incremental -allow_congestion
-  set report $design_dir/reports/congestion_repair.rpt
-  stop_on_overflow [route_all $report] $report
+  # The incremental route keeps every untouched net where it was. Where it leaves overflow, which the first
+  # route cleared only in its extra iterations, the repaired design is routed again from the start.
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose
+  set overflow [overflow_of [utl::teeStringEnd]]
+  puts "Incremental global route overflow: [expr {$overflow eq "" ? "not reported" : $overflow}]"
+  if {$overflow eq "" || $overflow != 0} {
+    set report $design_dir/reports/congestion_repair.rpt
+    stop_on_overflow [route_all $report] $report
+  }
   estimate_parasitics -global_routing
   report_stage global_route_repair
 }

@@ -31,6 +31,7 @@ eco: route
 finish: eco
 	$(call stage,finish,final.gds,$(FINISH_INPUTS),openroad -version; $(KLAYOUT_VERSION),$(OPENROAD) flow/finish.tcl && STAGE=final $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/final_report.tcl)
 
-# Each timing view is written in a session that holds its own corner only
+# Each timing view is written in a session that holds its own corner only. The platform's extraction rules
+# hold one process corner, so one SPEF serves both corners.
 handoff: finish
-	$(call stage,handoff,handoff/$(DESIGN)_fast.lib,$(HANDOFF_INPUTS),openroad -version,CORNER=slow $(OPENROAD) flow/timing_model.tcl && CORNER=fast $(OPENROAD) flow/timing_model.tcl)
+	$(call stage,handoff,handoff/$(DESIGN)_fast.lib,$(HANDOFF_INPUTS),openroad -version,CORNER=slow $(OPENROAD) flow/timing_model.tcl && CORNER=fast $(OPENROAD) flow/timing_model.tcl && cp $(DESIGN_DIR)/final_slow.spef $(DESIGN_DIR)/handoff/$(DESIGN).spef && cp $(DESIGN_DIR)/final.gds $(DESIGN_DIR)/handoff/$(DESIGN).gds)

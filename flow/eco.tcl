@@ -39,9 +39,11 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# On the routed database the resizer cannot build buffer trees from the global routes (RSZ-0074 in run
+# r5), so setup is repaired by sizing, threshold-voltage swaps and pin swaps only
 global_route -start_incremental
 if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin 5 -verbose
 

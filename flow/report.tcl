@@ -90,6 +90,8 @@ proc report_stage {stage} {
     } elseif {[string match TAPCELL* $name]} {
       set kind tap
       dict set areas tap [expr {[dict get $areas tap] + $area}]
+    } elseif {[string match FILLER* $name]} {
+      continue
     } else {
       dict set areas cell [expr {[dict get $areas cell] + $area}]
       switch -glob $name {

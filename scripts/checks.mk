@@ -27,7 +27,7 @@ check-clock-tree:
 
 # REGISTER STAGES
 SYNTH_NETLIST ?= $(DESIGN_DIR)/synth.v
-STAGE_SLACK_ODB ?= $(firstword $(wildcard $(ROUTED_ODB) $(FINAL_ODB)) $(PLACED_ODB))
+STAGE_SLACK_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTED_ODB)) $(PLACED_ODB))
 
 check-latency:
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_latency.py $(SYNTH_NETLIST) $(CHECKS_DIR)/latency

@@ -1,4 +1,6 @@
 include = "signoff/iti_canceller.limits.toml"
+# ctl_clk is clk divided by two, with rising edges aligned, so every crossing is timed as a synchronous path
+related_clocks = [["clk", "ctl_clk"]]
 design = "design.json"
 patience = 4
 
@@ -70,3 +72,23 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# The registers are 16 bits wide at most and word aligned. AXI4-Lite responses are OKAY or SLVERR.
+[[allow]]
+what = "constant_output"
+names = [
+  "axil_bresp[0]", "axil_rresp[0]", "axil_rdata[16]", "axil_rdata[17]", "axil_rdata[18]", "axil_rdata[19]",
+  "axil_rdata[20]", "axil_rdata[21]", "axil_rdata[22]", "axil_rdata[23]", "axil_rdata[24]", "axil_rdata[25]",
+  "axil_rdata[26]", "axil_rdata[27]", "axil_rdata[28]", "axil_rdata[29]", "axil_rdata[30]", "axil_rdata[31]",
+]
+reason = "read data bits 31:16 read as zero, and bit 0 of a response is 0 for both OKAY and SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[16]", "axil_wdata[17]",
+  "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]",
+  "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]",
+  "axil_wdata[30]", "axil_wdata[31]",
+]
+reason = "address bits 1:0 select a byte within a word register, and write data bits 31:16 have no register bits"

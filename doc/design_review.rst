@@ -72,7 +72,9 @@ First review
      - medium
      - Only the input and output registers face the ports, on leaves at mean
        latency.
-     - clock tree report (issue of the first full pass)
+     - run r5: every port register within 20.1 ps of its clock's mean
+       arrival after the tree; the sign-off's clocks check on the final
+       database
    * - R9
      - With banks 2k and 2k + 1 in one channel pair, a two-word fetch needed
        one select twice.
@@ -91,7 +93,7 @@ First review
        flow SDC with ``scan_en`` at 1 left gated banks untimed in shift.
      - medium
      - The flow's SDC leaves ``scan_en`` free; only sign-off's modes hold it.
-     - sign-off ``shift`` mode at both corners
+     - run r5: sign-off ``shift`` mode at both corners, setup and hold met
    * - R12
      - Cycle counts were ambiguous (4 cycles after the input register against
        a table that showed 3).
@@ -116,7 +118,8 @@ First review
        area estimate.
      - low
      - The estimate counts 5,600 flops and the channels hold the buffers.
-     - utilization and cell counts from the first placement
+     - run r5: 58.0% placed with 4,802 scan flops, 60.7% after the repairs
+       at global route with 942 hold buffers, and a clean detailed route
 
 The first review also noted that the block's 3% IR-drop limit is not shared
 with the SoC's grid. It stays 3% for this block, measured from its own supply

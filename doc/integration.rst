@@ -12,10 +12,11 @@ Clocks
   ``clk`` edge is a ``ctl_clk`` edge. The crossings inside the block are timed
   as synchronous paths, so the two clocks must not be treated as asynchronous
   at the top.
-* The core tree inside the block has at most 350 ps of insertion delay and
-  80 ps of skew at both corners. The neighbouring equalizer and detector are
-  balanced to that tree, so the top must balance ``clk`` to the block's pin
-  with the latency given in the block's Liberty view.
+* The core tree inside the block is specified to at most 350 ps of
+  insertion delay and 80 ps of skew at both corners. The neighbouring
+  equalizer and detector are balanced to that tree, so the top must balance
+  ``clk`` to the block's pin with the latency given in the block's Liberty
+  view.
 * Port budgets count from the mean clock arrival at the block's registers.
 
 Resets
@@ -63,3 +64,34 @@ Firmware
 * ``STATUS`` bit 0 (underrun) shows that LLR 0 was used for data that the
   reader had not prepared, bit 1 (framing) a ``fill_tlast`` that was not on
   word 2047. Both are cleared by writing 1.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/iti_canceller/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``iti_canceller.gds``
+     - layout, streamed with the platform's layer map; the SRAMs are the
+       kit's black boxes
+   * - ``iti_canceller.lef``
+     - abstract, with the supply pins on M9
+   * - ``iti_canceller.v``
+     - final netlist without taps and fill
+   * - ``iti_canceller_slow.lib``, ``iti_canceller_fast.lib``
+     - timing views, each written in a session that held only its own
+       corner, from constraints without the port driving cell
+   * - ``iti_canceller.sdc``
+     - the functional constraints with the tree built
+   * - ``iti_canceller.spef``
+     - parasitics of the routed block; the platform's extraction rules have
+       one process corner, so the file serves both corners
+
+The block is not signed off yet. The README lists the open items, among them
+a setup miss of 31.7 ps inside the block on the SRAM read path at the slow
+corner, and a core tree of 359 ps insertion delay and 89 ps skew at that
+corner against 350 and 80.

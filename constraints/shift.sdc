@@ -62,12 +62,12 @@ set_output_delay {*}$control -max 900 $axil_outputs
 set_output_delay {*}$control -min 0 $axil_outputs
 
 # RESETS
-# With test_mode high the synchronizers are bypassed, and the tester drives rst_n and ctl_rst_n as
-# synchronous inputs of their domains with the scan ports' 3 ns budget. A bound of one core period, as in
-# functional mode, missed by 426 ps on the tree that takes ctl_rst_n to every control register.
-set_input_delay {*}$core -max 3000 [get_ports rst_n]
-set_input_delay {*}$control -max 3000 [get_ports ctl_rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$control -min 0 [get_ports ctl_rst_n]
-# No hold check on the resets, because the tester changes them only between shift and capture sequences
+# rst_n and ctl_rst_n are asynchronous at the pins, and with test_mode high they reach every register of
+# their domain through the bypass. The zero input delays only give the pins a clock. The bound is the
+# 10 ns shift period less the tester's 3 ns, because one core period, as in functional mode, missed by
+# 426 ps on the tree that takes ctl_rst_n to every control register.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$control 0 [get_ports ctl_rst_n]
+set_max_delay 7000 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+# No hold check on the resets, because they change asynchronously to both clocks
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

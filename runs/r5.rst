@@ -92,3 +92,32 @@ What is left, and why
   registers instead of ahead of them, which gives back the skew.
 * The ECO can only size cells. Slew repair by buffering needs the buffers
   placed and routed before detailed routing.
+
+Sign-off
+--------
+
+``signoff run signoff/iti_canceller.toml -j 14 --record`` ran on the final
+database in 19 minutes and wrote its figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 552 s
+   OPEN  slack        35 of 36 items passed, 559 s
+   FAIL  clocks       14 of 16 items passed, 1085 s
+           fail slew/func/TT: 157.34 ps (at most 60), u_regfile.axil_rdata[10]$_SDFFE_PP0P_/CLK; 6 of 4808 pins over
+   PASS  drc          3 of 3 items passed, 1116 s
+   SIGNOFF FAIL iti_canceller (not signed off): 25 passed; failed: clocks; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rows for the clock slew were added to ``signoff/pending`` after this run
+had started. Setup and hold slack equal the flow's own (-31.7 ps and
++5.4 ps), IR drop is 0.93%, the workload takes 75.5 mW, and DRC and LVS pass.
+An earlier run on the same database failed the shift mode's reset paths by
+426 ps against a one-period bound, listed 3,426 crossings between the two
+clocks, and flagged the AXI4-Lite bits that the 16-bit registers never drive
+or read. The shift mode now bounds the resets by the shift period less the
+tester's budget, the configuration declares the clocks related, and the bits
+are listed with their reason.
+
+Flat timing across a hierarchy does not apply to this block, which is one
+flat level with no hardened partition.

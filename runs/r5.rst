@@ -110,7 +110,8 @@ database in 19 minutes and wrote its figures to ``runs/signoff.csv``.
    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The rows for the clock slew were added to ``signoff/pending`` after this run
-had started. Setup and hold slack equal the flow's own (-31.7 ps and
+had started. ``signoff run --only clocks`` then read ``OPEN`` (14 of 16 items
+passed, the two slew items open). Setup and hold slack equal the flow's own (-31.7 ps and
 +5.4 ps), IR drop is 0.93%, the workload takes 75.5 mW, and DRC and LVS pass.
 An earlier run on the same database failed the shift mode's reset paths by
 426 ps against a one-period bound, listed 3,426 crossings between the two

@@ -19,7 +19,8 @@ ports and registers in [the interface specification](doc/interface.rst), the rev
 The block is **not signed off**. It has been taken at full size through the whole flow to a routed, filled
 database and a GDS (run r5), and the full sign-off ran on it (`signoff run signoff/iti_canceller.toml --record`, recorded in
 [runs/signoff.csv](runs/signoff.csv)): `SIGNOFF FAIL`, with 25 checks passed, slack and electrical open, and
-clocks failed on clock slew, whose pending rows were written after that run had started. Every failing item
+clocks failed on clock slew, whose pending rows were written after that run had started (a run of the
+clocks check alone then read OPEN). Every failing item
 stands in [signoff/pending](signoff/pending) with its figure. The main misses are a setup miss of 31.7 ps on
 the SRAM read path at the slow corner, a core clock tree of 359.1 ps insertion delay and 89.3 ps skew at
 the slow corner against 350 and 80, 38 data pins over the slew limit, and 157 ps of clock slew at 6

@@ -97,7 +97,20 @@ dict for {name net} $nets {
 }
 puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $design_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# An ECO's detailed route can stop with DRT-1231 (a pin without an access point) on nets that were not
+# touched. The router is then run once more with the wires of every signal net removed and the global
+# routes kept; any other error, or a second one, ends the stage.
+if {[catch {detailed_route -output_drc $design_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  puts "ECO detailed route stopped with DRT-1231, routing every signal net again: $message"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $design_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed route violations: $violations"
 if {$violations > 0} {

@@ -91,6 +91,53 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates moved up the tree: $gates"
 
+# LEAF PLACEMENT
+# Below a clock gate whose registers lie in one corner of its region, the tree builder leaves leaf buffers
+# where its H-tree puts them, up to 73 um from the middle of their sinks. In run r9 such leaves of the fill
+# buffer's gated trees gave 71 ps of clock slew at the typical corner on 20 registers, against 60. Each
+# leaf buffer more than 10 um from the mean place of its registers moves there, with the tree builder's
+# dummy loads on its net, and the leaf balance below measures the tree as moved.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set registers 0
+  set dummies {}
+  set sum_x 0
+  set sum_y 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] || [string match SDF* $master]} {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr registers
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } else {
+      set leaf 0
+      break
+    }
+  }
+  if {!$leaf || !$registers} continue
+  set x [expr {$sum_x / $registers}]
+  set y [expr {$sum_y / $registers}]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set offset [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+  if {$offset <= 10.0} continue
+  foreach inst [concat [list [$driver getInst]] $dummies] {
+    $inst setLocation $x $y
+  }
+  puts [format "Leaf buffer %s moved %.1f um to the middle of its %d registers" \
+    [[$driver getInst] getName] $offset $registers]
+  incr moved_leaves
+}
+puts "Leaf buffers moved: $moved_leaves"
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer that clocks the nearest register of
 # its former net (the read selects at the foot of its channel), fed from the same net, so the SRAM switches

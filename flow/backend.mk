@@ -25,7 +25,9 @@ route: global_route
 	$(call stage,route,route.odb,$(ROUTE_INPUTS),openroad -version,$(OPENROAD) flow/route.tcl)
 
 eco: route
-	$(call stage,eco,eco.odb,$(ECO_INPUTS),openroad -version,STAGE=route $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,eco.odb,$(ECO_INPUTS),openroad -version,STAGE=route $(OPENROAD) flow/extract.tcl \
+	  && ECO_IN=route ECO_OUT=eco_1 $(OPENROAD) flow/eco.tcl && STAGE=eco_1 $(OPENROAD) flow/extract.tcl \
+	  && ECO_IN=eco_1 ECO_OUT=eco $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,finish,final.gds,$(FINISH_INPUTS),openroad -version; $(KLAYOUT_VERSION),$(OPENROAD) flow/finish.tcl && STAGE=final $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/final_report.tcl)

@@ -4,7 +4,13 @@ set sdc_file constraints/func.sdc
 source flow/settings.tcl
 source flow/report.tcl
 source flow/timing.tcl
-read_db $design_dir/route.odb
+# The ECO runs in two rounds, each in a session of its own: the first on the routed database, the second on
+# the first's result with its new nets extracted. While a round repairs, the nets that it creates have only
+# estimated parasitics; in run r11 a slew buffer's new net came out of routing at 33 fF and cost 47.5 ps of
+# setup, which only a second round can see. A round that finds no violation passes its input on unchanged.
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_db $design_dir/$eco_in.odb
 apply_design_settings
 set block [ord::get_db_block]
 
@@ -15,9 +21,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $design_dir/route_$corner.spef
+  read_spef -corner $corner $design_dir/${eco_in}_$corner.spef
 }
-report_corner_slack $design_dir/reports/eco_before.rpt
+report_corner_slack $design_dir/reports/${eco_out}_before.rpt
 
 proc design_slack {side} {
   set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
@@ -34,7 +40,7 @@ puts [format "Before the ECO: worst setup slack %.1f ps, worst hold slack %.1f p
 set hold_margin 10
 if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0} {
   puts "No violation, the routed database passes unchanged"
-  write_db $design_dir/eco.odb
+  write_db $design_dir/$eco_out.odb
   exit
 }
 
@@ -96,11 +102,11 @@ dict for {name net} $nets {
   }
 }
 puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_$eco_out.rpt
 # An ECO's detailed route can stop with DRT-1231 (a pin without an access point) on nets that were not
 # touched. The router is then run once more with the wires of every signal net removed and the global
 # routes kept; any other error, or a second one, ends the stage.
-if {[catch {detailed_route -output_drc $design_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $design_dir/reports/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   if {![string match "*DRT-1231*" $message]} {
     error $message
   }
@@ -109,14 +115,14 @@ if {[catch {detailed_route -output_drc $design_dir/reports/eco_drc.rpt -droute_e
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
   }
-  detailed_route -output_drc $design_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $design_dir/reports/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]
 puts "ECO detailed route violations: $violations"
 if {$violations > 0} {
-  write_db $design_dir/eco_violations.odb
-  error "the ECO's detailed route left $violations violations, see $design_dir/reports/eco_drc.rpt"
+  write_db $design_dir/${eco_out}_violations.odb
+  error "the ECO's detailed route left $violations violations, see $design_dir/reports/${eco_out}_drc.rpt"
 }
 
 # OUTPUT
-write_db $design_dir/eco.odb
+write_db $design_dir/$eco_out.odb

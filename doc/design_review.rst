@@ -259,11 +259,12 @@ check with a fault put in, the faults of R17, R18 and R19 among them.
        rule applied after the tree's repair.
      - ``make check-clock-tree-cts`` at the tree stage and
        ``make check-clock-tree`` on the routed, extracted database, both
-       corners. At the tree stage of run r9: 262.8 ps and
-       32.4 ps at the slow corner, 184.6 ps and 37.9 ps at the fast one, inside
-       330 and 60. The trunk rule is not applied (GRT-0228 in run r9), and
-       the routed figures wait for the first routed run of the amended
-       design.
+       corners. Runs r9 and r10, by these checks: 275.3 ps and 38.4 ps at
+       the slow corner and 190.1 ps and 37.9 ps at the fast one after the
+       tree, inside 330 and 60; 280.9 ps and 47.0 ps, and 197.9 ps and
+       47.5 ps, routed, inside 350 and 80. Routing added 5.6 ps of insertion
+       and 8.6 ps of skew at the slow corner. The trunk rule is not applied
+       (GRT-0228 in run r9). Passes.
    * - R17
      - A commit at beat 4,000 is held, and a start beat at beat 6,000 (a
        short sector) loads the old set's taps and step size while the forced

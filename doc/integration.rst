@@ -6,10 +6,11 @@ copies are the same flat ASAP7 block, hardened once, and the top reads it
 through the views that ``make handoff`` writes. These notes give what the top
 must provide and what it can rely on.
 
-Figures name the run that made them. Run r5 (RTL of ``3cc064b``) is the
-newest routed and signed run. The amended design, which registers the read
-data (RTL of ``22ad4b9``), has been taken to global route in runs r6 to r9,
-and its routed figures will replace those of r5 that they change.
+Figures name the run that made them. Run r10, a clean ``make signoff`` of
+commit ``c1c27dc`` on the amended design that registers the read data (RTL of
+``22ad4b9``), is the newest routed and signed run; run r9 gave the same
+figures. Its sign-off failed on one item, the clock slew at the typical
+corner, which the known limits below describe. The block is not released.
 
 Clocks
 ------
@@ -20,19 +21,18 @@ of the two aligned at the block's pins. The crossings between the two domains
 are timed inside the block as synchronous paths, with no skew between the two
 pins, so the top must not treat the clocks as asynchronous. Any skew that the
 top leaves between the two pins comes straight off the slack of the crossing
-paths. That slack is not reported apart. For hold, run r5 bounds it only by
-the worst hold slack of either clock, +5.4 ps at the fast corner. For setup,
-the worst group after the failing aligner registers was at -0.1 ps at the
-slow corner, so no setup margin can be assumed either. Until the crossings
-are reported apart, the top should give the two pins the same arrival within
-a few picoseconds.
+paths. That slack is not reported apart. For hold, run r10 bounds it only by
+the worst hold slack of either clock, +10.0 ps at the fast corner. For setup,
+the worst slack of the block is +0.8 ps at the slow corner, so no setup margin
+can be assumed. Until the crossings are reported apart, the top should give
+the two pins the same arrival within a few picoseconds.
 
 Both trees are built inside the block, each from a buffer beside its pin at
 the middle of the south edge. The ``ctl_clk`` tree is delayed at its root
-until its mean arrival matches that of ``clk`` at the slow corner (7.2 ps
-apart after the tree in run r5).
+until its mean arrival matches that of ``clk`` at the slow corner (6.5 ps
+apart after the tree in run r10).
 
-.. list-table:: Trees on the final database of run r5 (``make check-clock-tree``, SRAM clock pins counted, without derates)
+.. list-table:: Trees on the final database of run r10 (``make check-clock-tree``, SRAM clock pins counted, without derates)
    :header-rows: 1
 
    * - tree
@@ -42,36 +42,37 @@ apart after the tree in run r5).
      - target (ps)
    * - ``clk``
      - slow
-     - 359.1
-     - 89.3
+     - 280.9
+     - 47.0
      - 350 and 80
    * - ``clk``
      - fast
-     - 241.2
-     - 71.8
+     - 197.9
+     - 47.5
      - 350 and 80
    * - ``ctl_clk``
      - slow
-     - 340.7
-     - 51.4
+     - 237.8
+     - 44.0
      - none
    * - ``ctl_clk``
      - fast
-     - 216.3
-     - 46.2
+     - 150.3
+     - 21.1
      - none
 
-After the tree, the amended design's SLVT tree had 262.8 ps of insertion
-delay and 32.4 ps of skew at the slow corner and 184.6 ps and 37.9 ps at the
-fast one for ``clk``, and 240.4 ps and 155.1 ps of insertion for ``ctl_clk``
-(run r9). Those figures grow a little once routed.
+The sign-off of run r10 read 242.5 ps of mean clock latency and 44.8 ps of
+skew. Run r11 moves the leaf buffers of the fill buffer's gated trees, which
+put the ``clk`` tree at 267.7 ps and 35.8 ps at the slow corner after the
+tree (262.8 ps and 32.4 ps in r10); its routed figures are not yet measured.
 
 The Liberty view of each corner carries each tree on its clock pin as two
 arcs, written without derates. The ``max_clock_tree_path`` arc is the latest
 register arrival, which is the insertion delay above. The
 ``min_clock_tree_path`` arc is the earliest arrival of the early analysis, so
-the two differ by a little more than the skew above. The views of run r5 were
-not kept, and the committed views carry the values of the run that is handed
+the two differ by a little more than the skew above. No view is committed
+yet: the views of run r10 were built and checked against the RTL's ports, and
+the committed ones will carry the values of the signed run that is handed
 off.
 
 Port budgets count from the mean clock arrival at the block's registers. The
@@ -81,17 +82,18 @@ must clock their registers at the block's mean ``clk`` arrival, and the
 detector must capture ``det_`` there, so the top's tree reaches the block's
 ``clk`` pin earlier than those registers by the block's mean insertion delay.
 The AXI4-Lite master is balanced to ``ctl_clk`` in the same way. The views
-give the earliest and latest arrival but not the mean, and run r5 did not
-record the mean either. A top-level tree builder that does not read the
+give the earliest and latest arrival but not the mean; the mean at the slow
+corner was 242.8 ps after the tree in run r9, and the sign-off of run r10
+read 242.5 ps on the final database. A top-level tree builder that does not read the
 clock-tree arcs must be given the insertion delay at the block's clock pins
 by hand. Otherwise it balances the pin itself with the neighbours' registers,
 the block's registers then clock later than the neighbours' by the whole
-insertion delay (up to 359.1 ps at the slow corner in run r5), and the
+insertion delay (up to 280.9 ps at the slow corner in run r10), and the
 outputs lose that from their budgets while the inputs lose it from their hold
 margin.
 
-Each port register lies near its clock's mean (within 45.7 ps in the
-sign-off of run r5), and the views fold each port register's arrival into
+Each port register lies near its clock's mean (the sign-off of run r10 read
+30.1 ps of port skew), and the views fold each port register's arrival into
 that port's arcs, so timing at the top through the views sees what is left.
 
 Ports
@@ -178,8 +180,7 @@ shift mode, so that no path goes untimed.
 The pins are placed by the floorplan script on the die edge, horizontal
 layers on the west and east edges and vertical ones on the north and south
 edges. Positions are from the south-west corner of the die (220.91 x 159.03
-um) in orientation R0, as placed in the floorplan of run r6, which uses the
-floorplan script of run r5.
+um) in orientation R0, as placed in the floorplan of run r10.
 
 .. list-table:: Pin groups
    :header-rows: 1
@@ -222,19 +223,20 @@ Power
 The supply pins are the block's M9 straps, 1.6 um wide, running north to south
 over the core (y 2.15 to 156.88 um). There are ten of ``VDD`` and ten of
 ``VSS``, each net at a pitch of 21.6 um, with each ``VSS`` strap 3.2 um west
-of a ``VDD`` strap (the first at x = 3.36 and 6.56 um), as built in run r6 by
-the grid script of run r5. The top's M9 grid must either continue these
+of a ``VDD`` strap (the first at x = 3.36 and 6.56 um), as built in run r10. The top's M9 grid must either continue these
 straps, at the same x on the same net, or land on them from above. Neither has
 been tried at a top yet.
 
 The specification allows a static IR drop of 3% of the 0.7 V supply on each
 rail, counted from the block's pins. On the workload the block's own drop
-was 0.93% (6.5 mV) in run r5. The drop in the SoC's grid up to the block's
-pins adds to it, so the SoC's grid may drop at most 2.07% (14.5 mV) on each
-rail at those pins while the block draws its workload power.
+was 1.25% (8.7 mV) in run r10 (0.93% in run r5, before the amendment). The
+drop in the SoC's grid up to the block's pins adds to it, so the SoC's grid
+may drop at most 1.75% (12.3 mV) on each rail at those pins while the block
+draws its workload power.
 
-The workload (the bench's full-rate test at the typical corner) took 75.5 mW
-in run r5. The analysis takes each SRAM at 3 mW on top of its Liberty view,
+The workload (the bench's full-rate test at the typical corner) took 73.9 mW
+in run r10: 46.6 mW in the SRAMs, 5.6 mW in the clock tree and 1.2 mW of
+leakage. The analysis takes each SRAM at 3 mW on top of its Liberty view,
 24 mW for the eight. A real SRAM that draws more raises both the power and the
 drop, and the share left to the SoC's grid falls with it.
 
@@ -279,20 +281,16 @@ Scan replaces all flops but the six of the reset synchronizers with ASAP7's
 SDFH. The chains are stitched by the flow and each stays in one clock domain.
 They start and end near the pins on the south edge.
 
-.. list-table:: Scan chains of run r5
+.. list-table:: Scan chains of run r10 (``make check-scan`` on the hand-off netlist)
    :header-rows: 1
 
    * - chain
      - clock
      - flops
      - output
-   * - 0 to 5
+   * - 0 to 6
      - ``clk``
-     - 660 each
-     - true
-   * - 6
-     - ``clk``
-     - 655
+     - 701 each
      - inverted
    * - 7
      - ``ctl_clk``
@@ -300,9 +298,7 @@ They start and end near the pins on the south edge.
      - inverted
 
 SDFH has only an inverted output, so a chain with an odd number of flops
-shifts out the complement of what went in. At placement in run r6, with the
-registered read data, chains 0 to 6 hold 701 flops each and chain 7 holds 187,
-so all eight shift out inverted. ``test_mode`` is held high for the
+shifts out the complement of what went in, which all eight chains do. ``test_mode`` is held high for the
 whole scan session, and the resets then follow their pins directly, past the
 synchronizers. In shift both clocks run at 100 MHz with ``scan_en`` high,
 which also holds the clock gates open. The tester's budget is 3 ns each way
@@ -358,23 +354,27 @@ Known limits
 ------------
 
 The block is not signed off. The items of the sign-off's pending list are
-open, each with the figure of the last signed run (r5) and the state of its
-fix:
+open, each with its figure and the state of its fix:
 
-* Setup missed by 31.7 ps at the slow corner on 24 aligner registers behind
-  the SRAMs. The read data is now registered, and the read stage had
-  +102.9 ps after placement in run r9.
-* 38 pins were over the 0.32 ns slew limit at the slow corner in both modes,
-  worst 0.359 ns, all D pins of the register file's tap registers. The
-  repairs before routing now keep a 20% slew margin.
-* The core clock tree had 359.1 ps of insertion delay and 89.3 ps of skew at
-  the slow corner, against 350 and 80. The SLVT tree of run r9 had 262.8 and
-  32.4 ps after the tree.
-* The clock slew at the typical corner was 157 ps on the clock pins of 6
-  ``axil_rdata`` registers in both modes, against 60. The port-register step
-  now copies the leaf's own driver.
-* The committed views under ``handoff/`` do not exist yet, because no routed
-  run of the amended design has reached the hand-off.
+* Clock slew at the typical corner: 71.46 ps on 20 clock pins of the fill
+  buffer's data registers in run r10, against 60, behind leaf buffers that the
+  tree builder left up to 73 um from their registers. Commit ``2bbed5a``
+  moves such leaf buffers to their registers; run r11 then had 57.7 ps at
+  most by the project's probe, not yet by the sign-off.
+* The committed views under ``handoff/`` do not exist yet: they are committed
+  from the first signed run.
+
+Further limits that the top should know:
+
+* The 23 clock gates of ``clk`` sit on the root net of its tree and see 105 to
+  192 ps of clock slew at the typical corner (runs r9 and r11). Insertion and
+  skew at the registers are as given above.
+* Setup is met by +0.8 ps at the slow corner, and hold by +10.0 ps at the fast
+  one (run r10). Flat timing at a top has read hold inside a block a few
+  picoseconds worse than the block alone, which the 10 ps covers.
+* The SRAMs have a typical timing view only; paths through them are
+  estimates at the slow and fast corners, with a wider derate in the
+  constraints.
 
 Hand-off views
 --------------
@@ -414,7 +414,10 @@ them begins with a note that it is generated.
        one process corner, so both files carry the same extraction.
      - built only
 
-The files that are built only are identified by their manifest entries:
+The files that are built only are identified by their manifest entries. No
+view is handed over yet; the entries of run r10's build are these. The GDS
+and SPEF files carry the time they were written, so their checksums change
+with every build while their sizes and contents stay (runs r9 and r10).
 
 .. list-table::
    :header-rows: 1
@@ -423,14 +426,14 @@ The files that are built only are identified by their manifest entries:
      - size (bytes)
      - SHA-256
    * - ``iti_canceller.gds``
-     - not yet recorded
-     - not yet recorded
+     - 111,751,814
+     - ``3c745dea8998882cf5c288dce8288a642e1a8c856c927836421a20c483b6fa93``
    * - ``iti_canceller.v``
-     - not yet recorded
-     - not yet recorded
+     - 8,192,253
+     - ``a198d097d6e6ab0c7144cf5cfcf7ba71f97a75312af940f3f8ae5920154fc542``
    * - ``iti_canceller_slow.spef``
-     - not yet recorded
-     - not yet recorded
+     - 115,425,063
+     - ``1cd8365a062fc1019fdbd9afde46bb6b785d9f3a3d91f96930d7a2ccaf04cca4``
    * - ``iti_canceller_fast.spef``
-     - not yet recorded
-     - not yet recorded
+     - 115,425,063
+     - ``734b4611ce4dd97fa4f9147c77c2b3c01229004f20b61a274f85b73a17950977``

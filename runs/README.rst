@@ -68,25 +68,48 @@ that made them.
      - The fix missed buffers that stand above an SRAM rather than on it,
        which is where the fill pins put them.
    * - r9
-     - ``c622569``
-     - release: ``make signoff THREADS=12`` from a clean checkout
-       (``runs/r9.rst``)
-     - Placed -8.0 ps with the ``fill_`` buffers in the channel, tree 262.8 ps
-       and 32.4 ps at the slow corner. Global route stopped with GRT-0228
-       inside the repair's incremental route, with the trunk rule on the
-       clock nets. With the rule taken off (``7234607``) and ``make signoff``
-       started again in the same folder, global route ended at -5.0 ps with
-       no overflow, and detailed routing had just started when this record
-       was written.
+     - ``c622569``, from detailed route ``c1c27dc``
+     - release: ``make signoff THREADS=12`` from a clean checkout, restarted
+       after global route and after the session's end (``runs/r9.rst``)
+     - Placed -8.0 ps, tree 262.8 ps and 32.4 ps at the slow corner. Global
+       route stopped with GRT-0228 with the trunk rule on the clock nets;
+       ``7234607`` takes the rule off. Routed with no violation, and the ECO
+       added 18 hold buffers and routed them clean. Sign-off: setup +0.8 ps,
+       hold at least +10.0 ps, data slew and the routed tree within their
+       limits, but 71.46 ps of clock slew at the typical corner on 20 fill
+       registers, behind leaf buffers up to 73 um from them.
+   * - r10
+     - ``c1c27dc``
+     - ``make signoff THREADS=8`` from a clean checkout, 180 minutes
+       (``runs/r10.rst``)
+     - Every figure and view equal to r9's; the flow repeats at 6, 8 and 12
+       threads. SIGNOFF FAIL on the clock slew at the typical corner and on
+       three pending rows whose items now pass, which were removed.
+   * - r11
+     - ``2bbed5a``
+     - ``make signoff THREADS=12`` from a clean checkout (``runs/r11.rst``)
+     - Leaf buffers moved to their registers: register clock slew at the
+       typical corner at most 57.7 ps by the probe. The ECO's slew repair
+       split a 182 um net with a BUFx2 that was left a 159 um wire: -47.5 ps
+       of setup after routing. The ECO now runs in two rounds
+       (``f7113e5``).
+   * - r12
+     - ``f7113e5``
+     - ECO, finish, views and sign-off from run r11's routed database
+       (``make signoff THREADS=8`` in a copy of r11's folder)
+     - Running when this record was written.
 
 Figures
 -------
 
 Setup at the slow corner and hold at both corners are those of the flow's
 timing at the last stage reached, on extracted parasitics for a routed run.
-Insertion delay and skew are those of the core tree at the slow and the fast
-corner. A dash marks a figure that the run did not measure or whose report
-was not kept.
+For runs r9 on, which reached the sign-off, they are the sign-off's, the
+worst of both modes, and insertion delay and skew are those of
+``make check-clock-tree`` on the final database. Otherwise insertion delay
+and skew are those of the core tree at the slow and the fast corner at the
+stage named. A dash marks a figure that the run did not measure or whose
+report was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +179,26 @@ was not kept.
      - -
      - 62,862 placed, 58.9%
    * - r9
-     - detailed route, running (global route figures)
-     - -5.0 / -61.8
-     - 28.2 / 0.7
-     - 262.8 / 32.4, 184.6 / 37.9 (tree)
+     - sign-off
+     - 0.8 / 0.0
+     - 35.2 / 10.0
+     - 280.9 / 47.0, 197.9 / 47.5
      - 0
-     - -
-     - 62,862 placed, 61.0% at global route
+     - 0
+     - 70,222 placed, 61.0%
+   * - r10
+     - sign-off
+     - 0.8 / 0.0
+     - 35.2 / 10.0
+     - 280.9 / 47.0, 197.9 / 47.5
+     - 0
+     - 0
+     - 70,222 placed, 61.0%
+   * - r11
+     - final report (ECO of one round)
+     - -47.5 / -49.8
+     - 33.3 / 9.7
+     - 267.7 / 35.8, 185.4 / 32.2 (tree)
+     - 0
+     - 0
+     - 70,332 placed, 61.1%

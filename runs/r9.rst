@@ -1,5 +1,5 @@
-Run r9: release attempt through global route
-=======================================
+Run r9: release attempt, completed in a second session
+=====================================================
 
 Run r9 was ``make signoff THREADS=12`` from a clean checkout of commit
 ``c622569`` with an empty build folder: the flow of run r6 with the channel
@@ -96,8 +96,121 @@ overflow, and one pin was left over the slew limit:
         -3.6     32  u_llr_path.u_reader.g_scale_copy.scale_copy -> u_llr_path.u_queue.g_place.entry_sym
 
 The read stage and the fill port are off the list. Utilization was 61.0%.
-Detailed routing had just started when this record was written, so the
-routed figures, the ECO, the hand-off views and the sign-off are not here.
 The hold margin at the fast corner (+0.7 ps on the global route's
 estimate) is below the 15 ps that the repair aims at, which leaves the ECO's
 hold step to the extracted timing.
+
+Detailed route, ECO and finish
+------------------------------
+
+The previous stop ended the run in detailed routing. In the next session
+``make signoff THREADS=6`` was started again in the same folder on commit
+``c1c27dc``, whose only flow change since ``7234607`` is the ECO's second
+routing pass after DRT-1231. Every stage to global route was kept by its
+stamps. The six threads left room for run r10 beside it.
+
+Detailed routing took 43 minutes at 6 threads and converged to no violation
+in its seventh iteration (15,308 after the first). On the extracted
+parasitics of the routed database the ECO found setup -7.1 ps on 8 endpoints
+and hold +3.5 ps at the fast corner, below its 10 ps margin:
+
+.. code-block:: text
+
+   Before the ECO: worst setup slack -7.1 ps, worst hold slack 3.5 ps, 0 pins over the slew limit
+   [INFO RSZ-0051] Resized 6 instances: 1 up, 0 up match, 0 down, 5 VT
+   [INFO RSZ-0043] Swapped pins on 1 instances.
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   ECO: 24 new or resized cells, 49 nets rerouted
+   ECO detailed route violations: 0
+
+This is the first use of the ECO stage on a routed database of this design:
+the 18 hold buffers were placed, their nets routed again and the router
+ended with no violation after 16 minutes. The final database:
+
+.. code-block:: text
+
+   clock    corner  setup WNS    setup TNS violators   hold WNS     hold TNS violators
+   clk      slow          0.8          0.0        0       35.0          0.0        0
+   clk      fast        179.6          0.0        0       10.0          0.0        0
+   ctl_clk  slow        262.2          0.0        0       34.2          0.0        0
+   ctl_clk  fast        624.3          0.0        0       14.9          0.0        0
+
+   standard cells 70222 (logic 42080, buffers and inverters 23007, flops 6, scan flops 5094, clock gates 35)
+   utilization 61.0%, threshold voltage: LVT 22.9%, RVT 70.8%, SLVT 6.4%
+
+The routed layout is ``runs/r9/final.png``. ``make check-clock-tree`` on the
+final database (``runs/r9/clock_tree.rpt``):
+
+.. code-block:: text
+
+   corner  insertion  skew   (ps, limits 350 and 80)
+   slow        280.9  47.0
+   fast        197.9  47.5
+
+Routing added 5.6 ps of insertion at the slow corner to the tree stage's
+measure of the same check (275.3 ps), and 8.6 ps of skew (38.4 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/iti_canceller.toml -j 8 --record`` took 33 minutes
+(``runs/r9/signoff_summary.txt``): SIGNOFF FAIL, 25 checks passed.
+
+* slack and electrical failed only because their pending rows (setup on the
+  read path, the 38 slow data pins) now have nothing under them: setup is
+  +0.8 ps at the slow corner and no pin is over the slew limit.
+* clocks stayed open: 71.46 ps of clock slew at the typical corner on 20
+  clock pins of the fill buffer's data registers, against 60, in both modes.
+* rebuilt stayed open: no view was committed yet.
+
+Slack per corner and mode from the sign-off's figures:
+
+.. code-block:: text
+
+   mode   corner   setup (ps)   hold (ps)
+   func   SS            0.8        35.2
+   func   TT          136.2        22.1
+   func   FF          177.5        10.0
+   shift  SS         5795.3        35.2
+   shift  TT         6141.1        22.1
+   shift  FF         6307.3        10.0
+
+Hold is at least +10.0 ps at every corner in both modes, above the +5 ps
+that issue 7 asks for. The sign-off read 242.5 ps of clock latency, 44.8 ps
+of skew, 30.1 ps of port skew, 1.25% of static IR drop (8.7 mV) and
+73.9 mW on the workload. The project's own checks (``make -k checks``)
+passed, the hand-off views' check with them.
+
+Clock slew at the typical corner
+--------------------------------
+
+The flow loads the slow and the fast corner only, so the miss was read with
+``scripts/clock_slew_typical.tcl`` on the final database
+(``runs/r9/clock_slew_typical.rpt``) and its leaf nets with
+``scripts/clock_leaves.tcl`` (``runs/r9/clock_leaves.rpt``):
+
+.. code-block:: text
+
+   net                                                   regs  far (um)  buffer (um)   registers (um)
+   clknet_4_10_0_u_llr_path.u_fill.g_entry[1].entry_clk     6      84.0  147.4,55.1    190.8,25.6
+   clknet_4_11__leaf_u_llr_path.u_fill.g_entry[0].entry_clk 9      65.8  154.1,43.7    187.7,24.4
+   clknet_4_3_0_u_llr_path.u_fill.g_entry[1].entry_clk      6      65.5  150.5,43.2    189.2,24.1
+
+Below the two clock gates of the fill buffer's entries, whose data registers
+are spread over the east half, the tree builder left leaf buffers where its
+H-tree put them, up to 73 um from the middle of their registers, with its
+dummy load beside the buffer. Each such leaf carried a 60 to 85 um wire and
+gave 60 to 71 ps at the typical corner. Commit ``2bbed5a`` moves every leaf
+buffer that is more than 10 um from the middle of its registers there,
+with its dummy loads, before the leaf balance measures the tree. On the
+tree of r9 that moves 19 buffers. Run r11 takes it.
+
+The same probe shows 105 to 192 ps at the typical corner on the clock pins
+of the 23 clock gates of ``clk``. The clock-gate step hangs each gate two
+levels up the tree, which puts all 23 on the root net ``clknet_0_clk``,
+with 25 loads over 85 um. The sign-off judges the register clock pins
+(5,100) and not the gates' pins; the gates' outputs are rebuffered, and the
+tree's insertion and skew pass. It is listed as a weakness in the README.
+
+Run r10, a clean ``make signoff THREADS=8`` of ``c1c27dc``, repeated every
+figure of this run to the last digit (``runs/r10.rst``).

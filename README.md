@@ -10,42 +10,46 @@ flat in ASAP7 at 1.0 GHz, once, and the SoC places it in each of its two read ch
 <img src="runs/r9/floorplan.png" width="560" alt="Placed cells of run r9 coloured by unit, with the SRAM banks and pin groups">
 
 The picture shows the placed cells of run r9 coloured by unit, the SRAM row along the north edge with its
-bank numbers, and the pin groups. Samples enter on the west, the estimate (blue) and the variance unit
-(orange) fill the south, the reader, queue, taps and register file lie below the SRAM row, the read-data
-register and word selects (red) stand in the rows east of bank 7, and results leave on the east. The
-channels between the SRAMs hold only buffers. The last routed layout is that of run r5
-(`runs/r5/final.png`), before the amendment of the read path.
+bank numbers, and the pin groups; runs r10 and r11 placed every cell at the same place. Samples enter on
+the west, the estimate (blue) and the variance unit (orange) fill the south, the reader, queue, taps and
+register file lie below the SRAM row, the read-data register and word selects (red) stand in the rows east
+of bank 7, and results leave on the east. The channels between the SRAMs hold only buffers. The routed
+layout is `runs/r9/final.png`.
 
 ## Targets and results
 
-The block is **not signed off**. The last full sign-off ran on run r5 (RTL of `3cc064b`), before the
-amendment that registers the read data. The amended design (RTL of `22ad4b9`, 54,357 cells) has been
-taken through placement, the clock tree and global route in runs r6 to r9, and no routed database of it
-has been signed yet. Each row names the run and the database that its figure comes from.
+The block is **not signed off**, and release 1.0 has not been made. The figures below come from run r10,
+a clean `make signoff THREADS=8` of commit `c1c27dc` (RTL of `22ad4b9`), whose routed database passed
+every check of the sign-off but the clock slew at the typical corner: 71.46 ps on 20 clock pins of the
+fill buffer's registers, against 60. Run r9 gave the same figures. Run r11 (commit `2bbed5a`) took that
+miss away (57.7 ps by the project's probe) but its ECO lost 47.5 ps of setup; run r12 (commit `f7113e5`)
+repeats its ECO in two rounds and was running when this was written (`runs/README.rst`).
 
-| requirement | bound | result | run and source |
+| requirement | bound | result (run r10 unless named) | source |
 |---|---|---|---|
-| 1. Function, bit-exact against the model | every output bit | 12 of 12 runs pass | `signoff` bench on `22ad4b9` |
+| 1. Function, bit-exact against the model | every output bit | 12 of 12 runs pass | sign-off bench |
 | 1. Throughput | 4,000 Msample/s | 4,000 Msample/s over 5 full-rate sectors | bench run `workload` |
-| 2. Size | about 50,000 cells, TAPS 7 to 11 | 54,357 cells at TAPS 9 (45,548 at 7, 63,548 at 11) | `make taps-study` on `22ad4b9` |
-| 3. Core clock, setup at the slow corner | 1.0 GHz, slack >= 0 | -5.0 ps at global route (mapper stage); r5: -31.7 ps signed, on the read path that the amendment removes | r9 global route; r5 sign-off |
-| 3. Read stage and the stage after it, placed | aim +30 ps | +102.9 ps and +372.6 ps | r9 placement, slow corner |
-| 3. Hold | slack >= 0, aim +5 ps at sign-off | +0.7 ps at the fast corner at global route (flow's two-corner estimate); r5: +5.4 ps signed | r9 global route; r5 sign-off |
-| 3. Control clock | 500 MHz | +288.2 ps setup, +14.1 ps hold after the tree | r9 tree stage |
-| 4. Core insertion delay | <= 350 ps, both corners | 262.8 ps slow, 184.6 ps fast after the tree (stage aim 330); r5 routed: 359.1 ps | r9 `cts_clocks.rpt`; r5 `make check-clock-tree` |
-| 4. Core skew, SRAMs included | <= 80 ps, both corners | 32.4 ps slow, 37.9 ps fast after the tree (stage aim 60); r5 routed: 89.3 ps | r9 `cts_clocks.rpt`; r5 `make check-clock-tree` |
-| 5. Sample to residual | <= 4 cycles | 4 | `make check-latency` on r5, and the bench's assertion |
-| 5. Tap loop | <= 7 cycles | 5 | `make check-latency` on r5, and the bench's assertion |
-| 6. Port budgets and port registers | 400, 400, 550, 900 ps | budgets as specified; port registers within 28.6 ps of the mean arrival after the tree | r9 `cts_port_registers.rpt`; r5 sign-off sdc and clocks |
-| 7. Outline | 1.4:1 at 54%, fixed at freeze | 216.59 x 154.71 um core, 1.400:1; 54.4% at the floorplan with the amended netlist; die 35,132 um2 against the goal of 35,135 | r9 floorplan |
-| 7. Routing layers and supply pins | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply pins on M9 | r5 sign-off routing; `make check-floorplan` |
-| 7. Static IR drop | <= 3% per rail, 3 mW per SRAM | 0.93% (6.5 mV) with 75.5 mW on the workload | r5 sign-off ir and power |
-| 8. SLVT share | <= 32% of instances | 4.0% placed; r5: 6.5% final | r9 placement; r5 `make check-vt` |
-| 9. Stage balance | spread <= 100 ps | 21.9 ps | r5 `make check-stage-slack` |
-| 10. Register fanout | <= 16 sinks after placement | 10 | r5 `make check-fanout` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage on `22ad4b9` |
-| Mutants | 85%, and 70% in control | 96.7% and 100%, the one survivor proven equivalent | `signoff` mutants on `22ad4b9`; `make proof-queue` |
-| DRC and LVS | clean | r5: no marker beyond the rules that stock blocks break, LVS clean | r5 sign-off |
+| 2. Size | about 50,000 cells, TAPS 7 to 11 | 54,349 cells synthesized at TAPS 9 (taps study on `22ad4b9`: 45,548 at 7, 54,357 at 9, 63,548 at 11); 70,222 placed cells and 4,722 taps routed | sign-off size; `make taps-study`; final report |
+| 3. Core clock, setup at the slow corner | 1.0 GHz, slack >= 0 | +0.8 ps in functional mode, +5,795 ps in shift mode | sign-off slack |
+| 3. Read stage and the stage after it, placed | aim +30 ps | +102.9 ps and +372.6 ps | placement, slow corner |
+| 3. Hold, every corner and mode | slack >= 0, aim +5 ps | +35.2 ps slow, +22.1 ps typical, +10.0 ps fast, the same in both modes | sign-off slack |
+| 3. Control clock | 500 MHz | +262.2 ps setup, +14.9 ps hold | final report |
+| 4. Core insertion delay | <= 350 ps, both corners | 280.9 ps slow, 197.9 ps fast (tree stage: 275.3 and 190.1 against 330) | `make check-clock-tree`, `check-clock-tree-cts` |
+| 4. Core skew, SRAMs included | <= 80 ps, both corners | 47.0 ps slow, 47.5 ps fast (tree stage: 38.4 and 37.9 against 60) | `make check-clock-tree`, `check-clock-tree-cts` |
+| 4. Clock slew at the clock pins | <= 60 ps | **missed: 71.46 ps at typical on 20 register clock pins**; run r11: 57.7 ps (probe, not signed) | sign-off clocks; `scripts/clock_slew_typical.tcl` |
+| 5. Sample to residual | <= 4 cycles | 4 | `make check-latency`, and the bench's assertion |
+| 5. Tap loop | <= 7 cycles | 5 | `make check-latency`, and the bench's assertion |
+| 6. Port budgets and port registers | 400, 400, 550, 900 ps | budgets as specified, met; port skew 30.1 ps | sign-off slack and clocks |
+| 7. Outline | 1.4:1 at 54%, fixed at freeze | 216.59 x 154.71 um core, 1.400:1; die 35,132 um2 against the goal of 35,135; 54.4% at the floorplan, 61.0% routed | sign-off goals; floorplan and final reports |
+| 7. Routing layers and supply pins | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (no wire on M1, M8 or M9), supply pins on M9 | sign-off routing; `make check-views` |
+| 7. Static IR drop | <= 3% per rail, 3 mW per SRAM | 1.25% (8.7 mV) with 73.9 mW on the workload | sign-off ir and power |
+| 8. SLVT share | <= 32% of instances | 6.4% | `make check-vt` |
+| 9. Stage balance | spread <= 100 ps | 80.0 ps | `make check-stage-slack` |
+| 10. Register fanout | <= 16 sinks after placement | 10 | `make check-fanout` |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| Mutants | 85%, and 70% in control | 96.7% and 100%, the one survivor proven equivalent | sign-off mutants; `make proof-queue` |
+| DRC and LVS | clean | no violation; LVS clean on the cells' pins (the kit has no LVS deck, the SRAMs are black boxes) | sign-off drc and lvs |
+| Hand-off views | committed and equal to the built ones | built and checked by `make check-views`; **not committed** | `make handoff`; sign-off rebuilt open |
 
 Flat timing across a hierarchy does not apply: the block is one flat level with no hardened partition,
 so the sign-off's own timing of the block is the whole of it.
@@ -55,41 +59,43 @@ so the sign-off's own timing of the block is the whole of it.
 | piece of work | state |
 |---|---|
 | Trial netlist, first full pass, second review of the plan | done in earlier stops (run r5 signed with its misses listed) |
-| Amendment A1, registered read data | done: RTL, model, vectors, specification and interface; findings R17 to R20 tested by the `handover` and `sectors` runs; RTL freeze moved to `22ad4b9` because of run r5's final timing report (-31.7 ps on 24 SRAM-to-aligner endpoints) |
-| Amendment A2, clock tree | done in the flow: SLVT buffers, SRAMs balanced as leaves, port-register step with the leaf's own cell; the trunk rule was tried and taken off (below) |
-| Electrical: slew margins before routing | done in the flow, no slew violation at global route in run r6 |
-| ECO stage that adds cells | done: slew and hold buffers on the routed database with an incremental route; not yet run on a routed database of this design |
+| Amendment A1, registered read data | done: RTL, model, vectors, specification and interface; findings R17 to R20 tested by the `handover` and `sectors` runs; RTL freeze at `22ad4b9` because of run r5's final timing report (-31.7 ps on 24 SRAM-to-aligner endpoints) |
+| Setup on the read path | closed: +0.8 ps signed in runs r9 and r10, read stage +102.9 ps placed |
+| Amendment A2, clock tree | closed for insertion and skew: 280.9 / 47.0 ps slow and 197.9 / 47.5 ps fast routed; the trunk rule was tried and taken off (below) |
+| Data slew | closed: no pin over the limit at sign-off in runs r9 and r10 |
+| Clock slew at the typical corner | open: 71.46 ps on 20 pins in run r10; fixed in `2bbed5a` (57.7 ps in run r11, probe only), not yet signed |
+| Hold margin | closed: +10.0 ps or more at every corner in both modes (r10) |
+| ECO stage that adds cells | done: 18 hold buffers added and routed clean in runs r9 and r10; two rounds since `f7113e5`, after run r11's one round lost 47.5 ps on a slew buffer's new net |
 | Surviving mutant | closed: equivalent, proven by k-induction (`make proof-queue`, 3 covers reached, and a fault case that fails) |
 | Channel rule (R21) | done: the channels are exclusive regions for buffers, judged by `make check-floorplan` with a fault case |
-| Hand-off views | scripts, check and fault case done (`make handoff`, `make check-views`); no view of the amended design built yet |
-| Closure to SIGNOFF PASS and release 1.0 | open: no routed database of the amended design in this stop |
+| Hand-off views | scripts and check done; the views of run r10 were built and checked, and are not committed, because they are not those of a signed database |
+| Closure to SIGNOFF PASS and release 1.0 | open: run r12 was running when this stop landed |
 
 Open items:
 
-* Closure. Release attempts r7 and r8 stopped on the channel fences' effect on the `fill_` input buffers,
-  which were fixed in `dcc9c42` and `c622569`. Run r9 (`make signoff THREADS=12` from a clean checkout of
-  `c622569`) stopped in global route with GRT-0228 inside the incremental route of the repair, with the
-  trunk rule on the clock nets. Commit `7234607` takes the rule off before routing, and `make signoff` was
-  started again in the same build folder. Its global route ended at -5.0 ps of setup, +0.7 ps of hold at
-  the fast corner and no overflow, and detailed routing had just started when this stop landed, so its
-  routed figures are not here. Every item of [signoff/pending](signoff/pending) stays open with its figure.
+* Sign-off. `signoff run` cannot pass while the clock slew at the typical corner and the committed views
+  are open, and `signoff run --release` cannot pass for the same reasons. Each item of
+  [signoff/pending](signoff/pending) is open with its figure and the state of its fix.
+* Run r11's ECO added a BUFx2 24 um from the driver of a 182 um net to an output register, which left it a
+  159 um wire of 33.4 fF, 350 ps of slew and -47.5 ps of setup after routing. The second ECO round of
+  `f7113e5` has not yet been seen to mend it.
 * The trunk rule of amendment A2 is not applied: the tree builder's own rule stopped the repair with
-  ODB-0445, and a rule applied after the repair stopped the global router with GRT-0228.
-* Release 1.0 has not been made, and `signoff run --release` cannot pass while these items are open.
-* CI: the previous landing's CI run took 2,262 s with the function checks before the flow. The function
-  checks now run beside the flow (`scripts/ci.sh`); the new script was not timed as a whole on this
-  machine, because every core served the flow runs.
+  ODB-0445, and a rule applied after the repair stopped the global router with GRT-0228 (run r9).
 
 Weaknesses found and not mended:
 
+* The 23 clock gates of `clk` hang on the root net `clknet_0_clk` (25 loads over 85 um), because the
+  tree step moves each gate two levels up. Their clock pins see 105 to 192 ps of slew at the typical
+  corner (runs r9 and r11, `scripts/clock_slew_typical.tcl`). The sign-off judges the 5,100 register clock
+  pins, not the gates', and the tree's insertion and skew pass, but the gates' own timing rests on slow
+  edges.
 * The placer puts the read-data register and word selects east of bank 7, up to 190 um from banks 0 and 4,
-  not under the middle of the row as planned. The read stage still had +102.9 ps after placement (r9).
-* The read stage lost margin with the fences (+153.3 ps placed in r6, +102.9 ps in r9), and at the start
-  of r9's first repair after global route the worst path was an SRAM read into the word register
-  (-146.7 ps on global-route parasitics before repair); the completed repair took it off the worst list.
+  not under the middle of the row as planned. The read stage still had +102.9 ps after placement.
+* The output registers of `det_residual` sit at the east edge, up to 182 um from the estimate stage that
+  feeds them; such nets are the ones that the routed slew repair splits (run r11).
 * The flow's two-corner sessions warn that some cells of the fast corner's library lack arcs of the slow
   corner's (STA-1111), so the flow's own fast-corner figures are estimates. The sign-off times one corner
-  at a time.
+  at a time; in runs r9 and r10 the flow's final figures equalled the sign-off's to 0.2 ps.
 * In functional mode the flow leaves `scan_en` free with no outside delay, so that shift paths get hold
   repair; its at-speed timing is not a target.
 * The clock-tree check judges insertion and skew on the tree's own delays, without the 5% derates of the
@@ -101,6 +107,8 @@ Weaknesses found and not mended:
   start beat is caught by the head-sign check rather than by the underrun flag.
 * The ECO repairs setup by sizing only: on a routed database the resizer has no global routes to rebuffer
   from (RSZ-0074).
+* The GDS and SPEF files carry the time they were written, so their checksums change with each build
+  (run r10 against r9).
 * Run r1's reports were lost with the machine it ran on, and the databases of runs r5 to r8 were not kept.
 
 ## Documents
@@ -129,6 +137,8 @@ committed.
 | `make proof-queue` | the k-induction proof that the surviving mutant of the queue is equivalent |
 | `make taps-study` | synthesis at 7, 9 and 11 taps |
 
-On this machine run r9 took 48 minutes from a clean checkout to the end of the clock tree at 12 threads
-(synthesis 3, placement 27, clock tree 16 minutes), and the last full sign-off 19 minutes at `-j 14` (run
-r5).
+On this machine a clean `make signoff THREADS=8` took 180 minutes (run r10, beside the last stages of run
+r9 at 6 threads): placement 17, clock tree 11, global route 24, detailed route 44, ECO 31, sign-off 26 and
+the project's own checks 9 minutes. `.ci/run` passed in 1,725 s on a clean checkout of `2bbed5a` with an
+empty `HOME`, at its own thread count (placement at 8 threads beside the function checks at `-j 8`),
+while run r11 used 12 threads for global and detailed routing beside it.

@@ -7,7 +7,7 @@ BACKEND_TCL := flow/settings.tcl flow/report.tcl flow/timing.tcl constraints/fun
 CTS_INPUTS := flow/cts.tcl $(BACKEND_TCL) $(DESIGN_DIR)/place.sha256
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/cts.sha256
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/global_route.sha256
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(DESIGN_DIR)/route.sha256
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/backend.mk $(BACKEND_TCL) $(DESIGN_DIR)/route.sha256
 FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py flow/picture.py \
   $(BACKEND_TCL) $(DESIGN_DIR)/eco.sha256
 KLAYOUT_VERSION := $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)'
@@ -24,10 +24,12 @@ global_route: cts
 route: global_route
 	$(call stage,route,route.odb,$(ROUTE_INPUTS),openroad -version,$(OPENROAD) flow/route.tcl)
 
+# Three rounds of the ECO (flow/eco.tcl); the recipe is among the stage's inputs
 eco: route
 	$(call stage,eco,eco.odb,$(ECO_INPUTS),openroad -version,STAGE=route $(OPENROAD) flow/extract.tcl \
 	  && ECO_IN=route ECO_OUT=eco_1 $(OPENROAD) flow/eco.tcl && STAGE=eco_1 $(OPENROAD) flow/extract.tcl \
-	  && ECO_IN=eco_1 ECO_OUT=eco $(OPENROAD) flow/eco.tcl)
+	  && ECO_IN=eco_1 ECO_OUT=eco_2 $(OPENROAD) flow/eco.tcl && STAGE=eco_2 $(OPENROAD) flow/extract.tcl \
+	  && ECO_IN=eco_2 ECO_OUT=eco $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,finish,final.gds,$(FINISH_INPUTS),openroad -version; $(KLAYOUT_VERSION),$(OPENROAD) flow/finish.tcl && STAGE=final $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/final_report.tcl)

@@ -4,10 +4,11 @@ set sdc_file constraints/func.sdc
 source flow/settings.tcl
 source flow/report.tcl
 source flow/timing.tcl
-# The ECO runs in two rounds, each in a session of its own: the first on the routed database, the second on
-# the first's result with its new nets extracted. While a round repairs, the nets that it creates have only
-# estimated parasitics; in run r11 a slew buffer's new net came out of routing at 33 fF and cost 47.5 ps of
-# setup, which only a second round can see. A round that finds no violation passes its input on unchanged.
+# The ECO runs in rounds, each in a session of its own: the first on the routed database, each later one on
+# the previous round's result with its new nets extracted. While a round repairs, the nets that it creates
+# have only estimated parasitics; in run r11 a slew buffer's new net came out of routing at 33 fF and cost
+# 47.5 ps of setup, which only a later round can see. A round that finds no violation passes its input on
+# unchanged.
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 read_db $design_dir/$eco_in.odb
@@ -55,8 +56,16 @@ foreach inst [$block getInsts] {
 # by sizing, threshold-voltage swaps and pin swaps only, because a routed database has no global routes for
 # the resizer to rebuffer from (RSZ-0074 in run r5).
 global_route -start_incremental
+# The nets that the slew repair creates have no extracted parasitics while the round runs (EST-0027: the
+# resizer falls back on wire-load models, which give them almost nothing). In runs r11 and r12 it then
+# split a 182 um net to an output register with BUFx2 cells that each drove 80 to 160 um and cost 22 to
+# 47.5 ps of setup once extracted, so the slew repair here may use only buffers of four times the unit
+# drive and more.
+set weak_buffers [get_lib_cells {*/BUFx2_ASAP7* */BUFx3_ASAP7*}]
 if {$slew_violations > 0} {
+  set_dont_use $weak_buffers
   repair_design -slew_margin 10
+  unset_dont_use $weak_buffers
 }
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose

@@ -91,7 +91,8 @@ that made them.
      - Leaf buffers moved to their registers: register clock slew at the
        typical corner at most 57.7 ps by the probe. The ECO's slew repair
        split a 182 um net with a BUFx2 that was left a 159 um wire: -47.5 ps
-       of setup after routing. The ECO now runs in two rounds
+       of setup and 350.5 ps of slew after routing, which the sign-off
+       confirmed; its clock checks passed. The ECO now runs in two rounds
        (``f7113e5``).
    * - r12
      - ``f7113e5``

@@ -353,14 +353,20 @@ Firmware
 Known limits
 ------------
 
-The block is not signed off. The items of the sign-off's pending list are
-open, each with its figure and the state of its fix:
+The block is not signed off. These are the misses of the last runs, each
+with its figure and the state of its fix; the last two are the items of the
+sign-off's pending list:
 
 * Clock slew at the typical corner: 71.46 ps on 20 clock pins of the fill
   buffer's data registers in run r10, against 60, behind leaf buffers that the
   tree builder left up to 73 um from their registers. Commit ``2bbed5a``
-  moves such leaf buffers to their registers; run r11 then had 57.7 ps at
-  most by the project's probe, not yet by the sign-off.
+  moves such leaf buffers to their registers, and the sign-off of run r11
+  passed the clock checks in both modes.
+* Setup after the ECO: runs r11 and r12 missed setup by 47.5 and 22.0 ps at
+  the slow corner on ``det_residual`` output registers, on a 182 um net that
+  the ECO's slew repair split with weak buffers. Commit ``12a598d`` (run r13)
+  is not yet signed. The figures above are those of run r10, whose ECO
+  added no such buffer.
 * The committed views under ``handoff/`` do not exist yet: they are committed
   from the first signed run.
 

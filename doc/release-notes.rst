@@ -47,13 +47,16 @@ Run r10, a clean ``make signoff THREADS=8`` of commit ``c1c27dc`` (RTL of
 
 Since then:
 
-* ``2bbed5a`` moves leaf clock buffers to their registers. Run r11 from a
-  clean checkout had at most 57.7 ps of register clock slew at the typical
-  corner by the project's probe, but its ECO lost 47.5 ps of setup on a slew
-  buffer's new net.
-* ``f7113e5`` runs the ECO in two rounds, the second on the first's result
-  extracted. Run r12 takes it from run r11's routed database; its result is
-  in the run records.
+* ``2bbed5a`` moves leaf clock buffers to their registers. Run r11, a clean
+  ``make signoff`` of that commit, passed the clock checks in both modes, but
+  its ECO split a long net to an output register with a BUFx2 and lost
+  47.5 ps of setup.
+* ``f7113e5`` runs the ECO in two rounds on extracted parasitics. Run r12
+  brought the miss to -22.0 ps, since its second round split the net again
+  with a BUFx2 that it read on wire-load models.
+* ``12a598d`` bars buffers under four times the unit drive from the ECO's
+  slew repair and runs three rounds. Run r13 takes it from run r11's routed
+  database; it was running when these notes were written.
 
 Known misses and weaknesses
 ---------------------------

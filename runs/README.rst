@@ -97,7 +97,16 @@ that made them.
    * - r12
      - ``f7113e5``
      - ECO, finish, views and sign-off from run r11's routed database
-       (``make signoff THREADS=8`` in a copy of r11's folder)
+       (``make signoff THREADS=8`` in a copy of r11's folder,
+       ``runs/r12.rst``)
+     - The second round split the same net again with a BUFx2, read on
+       wire-load models: slew within the limit, setup -22.0 ps. The ECO's
+       slew repair now uses no buffer under four times the unit drive, in
+       three rounds (``12a598d``).
+   * - r13
+     - ``12a598d``
+     - ECO, finish, views and sign-off from run r11's routed database
+       (``make signoff THREADS=8`` in a copy of r12's folder)
      - Running when this record was written.
 
 Figures
@@ -203,3 +212,11 @@ report was not kept.
      - 0
      - 0
      - 70,332 placed, 61.1%
+   * - r12
+     - final report (ECO of two rounds)
+     - -22.0 / -25.9
+     - 33.4 / 10.1
+     - 267.7 / 35.8, 185.4 / 32.2 (tree)
+     - 0
+     - 0
+     - 70,334 placed, 61.1%

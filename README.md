@@ -21,9 +21,11 @@ layout is `runs/r9/final.png`.
 The block is **not signed off**, and release 1.0 has not been made. The figures below come from run r10,
 a clean `make signoff THREADS=8` of commit `c1c27dc` (RTL of `22ad4b9`), whose routed database passed
 every check of the sign-off but the clock slew at the typical corner: 71.46 ps on 20 clock pins of the
-fill buffer's registers, against 60. Run r9 gave the same figures. Run r11 (commit `2bbed5a`) took that
-miss away (57.7 ps by the project's probe) but its ECO lost 47.5 ps of setup; run r12 (commit `f7113e5`)
-repeats its ECO in two rounds and was running when this was written (`runs/README.rst`).
+fill buffer's registers, against 60. Run r9 gave the same figures. Run r11 (commit `2bbed5a`, a clean
+`make signoff`) took that miss away, as its sign-off confirmed in both modes, but its ECO split a long net
+to an output register with a weak buffer and lost 47.5 ps of setup. Run r12 (`f7113e5`, a second ECO
+round) brought that to -22.0 ps. Run r13 (`12a598d`, three rounds with strong buffers only) was running
+when this stop landed (`runs/README.rst`).
 
 | requirement | bound | result (run r10 unless named) | source |
 |---|---|---|---|
@@ -36,7 +38,7 @@ repeats its ECO in two rounds and was running when this was written (`runs/READM
 | 3. Control clock | 500 MHz | +262.2 ps setup, +14.9 ps hold | final report |
 | 4. Core insertion delay | <= 350 ps, both corners | 280.9 ps slow, 197.9 ps fast (tree stage: 275.3 and 190.1 against 330) | `make check-clock-tree`, `check-clock-tree-cts` |
 | 4. Core skew, SRAMs included | <= 80 ps, both corners | 47.0 ps slow, 47.5 ps fast (tree stage: 38.4 and 37.9 against 60) | `make check-clock-tree`, `check-clock-tree-cts` |
-| 4. Clock slew at the clock pins | <= 60 ps | **missed: 71.46 ps at typical on 20 register clock pins**; run r11: 57.7 ps (probe, not signed) | sign-off clocks; `scripts/clock_slew_typical.tcl` |
+| 4. Clock slew at the clock pins | <= 60 ps | **missed: 71.46 ps at typical on 20 register clock pins**; run r11: passed (57.7 ps worst by the probe) | sign-off clocks; `scripts/clock_slew_typical.tcl` |
 | 5. Sample to residual | <= 4 cycles | 4 | `make check-latency`, and the bench's assertion |
 | 5. Tap loop | <= 7 cycles | 5 | `make check-latency`, and the bench's assertion |
 | 6. Port budgets and port registers | 400, 400, 550, 900 ps | budgets as specified, met; port skew 30.1 ps | sign-off slack and clocks |
@@ -61,24 +63,28 @@ so the sign-off's own timing of the block is the whole of it.
 | Trial netlist, first full pass, second review of the plan | done in earlier stops (run r5 signed with its misses listed) |
 | Amendment A1, registered read data | done: RTL, model, vectors, specification and interface; findings R17 to R20 tested by the `handover` and `sectors` runs; RTL freeze at `22ad4b9` because of run r5's final timing report (-31.7 ps on 24 SRAM-to-aligner endpoints) |
 | Setup on the read path | closed: +0.8 ps signed in runs r9 and r10, read stage +102.9 ps placed |
+| Setup after the ECO | open: runs r11 and r12 lost 47.5 and 22.0 ps on a net that the ECO's slew repair split with BUFx2 cells; `12a598d` (run r13) not yet signed |
 | Amendment A2, clock tree | closed for insertion and skew: 280.9 / 47.0 ps slow and 197.9 / 47.5 ps fast routed; the trunk rule was tried and taken off (below) |
 | Data slew | closed: no pin over the limit at sign-off in runs r9 and r10 |
-| Clock slew at the typical corner | open: 71.46 ps on 20 pins in run r10; fixed in `2bbed5a` (57.7 ps in run r11, probe only), not yet signed |
+| Clock slew at the typical corner | closed: 71.46 ps on 20 pins in run r10; fixed in `2bbed5a`, and the sign-off of run r11 passed the clock checks in both modes |
 | Hold margin | closed: +10.0 ps or more at every corner in both modes (r10) |
-| ECO stage that adds cells | done: 18 hold buffers added and routed clean in runs r9 and r10; two rounds since `f7113e5`, after run r11's one round lost 47.5 ps on a slew buffer's new net |
+| ECO stage that adds cells | done: 18 hold buffers added and routed clean in runs r9 and r10, 39 in run r11; rounds on extracted parasitics since `f7113e5`, three since `12a598d` |
 | Surviving mutant | closed: equivalent, proven by k-induction (`make proof-queue`, 3 covers reached, and a fault case that fails) |
 | Channel rule (R21) | done: the channels are exclusive regions for buffers, judged by `make check-floorplan` with a fault case |
 | Hand-off views | scripts and check done; the views of run r10 were built and checked, and are not committed, because they are not those of a signed database |
-| Closure to SIGNOFF PASS and release 1.0 | open: run r12 was running when this stop landed |
+| Closure to SIGNOFF PASS and release 1.0 | open: run r13 was running when this stop landed |
 
 Open items:
 
-* Sign-off. `signoff run` cannot pass while the clock slew at the typical corner and the committed views
-  are open, and `signoff run --release` cannot pass for the same reasons. Each item of
-  [signoff/pending](signoff/pending) is open with its figure and the state of its fix.
+* Sign-off. No run of the flow at the last commit has been signed. Run r10 misses the clock slew at the
+  typical corner, which the flow now mends, and runs r11 and r12 miss setup on one net that the ECO splits.
+  `signoff run --release` cannot pass while any item of [signoff/pending](signoff/pending) is open; each
+  is listed there with its figure and the state of its fix.
 * Run r11's ECO added a BUFx2 24 um from the driver of a 182 um net to an output register, which left it a
-  159 um wire of 33.4 fF, 350 ps of slew and -47.5 ps of setup after routing. The second ECO round of
-  `f7113e5` has not yet been seen to mend it.
+  159 um wire of 33.4 fF, 350 ps of slew and -47.5 ps of setup after routing. Run r12's second round added
+  another BUFx2 on it (-22.0 ps). Both rounds read the new nets on wire-load models (EST-0027), since a
+  round has no parasitics for the nets it makes. `12a598d` bars buffers under four times the unit drive from
+  the ECO's slew repair and runs three rounds; not yet seen to pass.
 * The trunk rule of amendment A2 is not applied: the tree builder's own rule stopped the repair with
   ODB-0445, and a rule applied after the repair stopped the global router with GRT-0228 (run r9).
 
@@ -106,7 +112,9 @@ Weaknesses found and not mended:
 * The `handover` run checks the least commit time for two fill situations only, and a one-cycle-early
   start beat is caught by the head-sign check rather than by the underrun flag.
 * The ECO repairs setup by sizing only: on a routed database the resizer has no global routes to rebuffer
-  from (RSZ-0074).
+  from (RSZ-0074). Within a round, the nets it creates are timed on wire-load models (EST-0027).
+* Until `12a598d` a stage's make recipe was not among its stamped inputs, so a change to a recipe alone
+  did not rerun the stage; only the ECO stage has it now.
 * The GDS and SPEF files carry the time they were written, so their checksums change with each build
   (run r10 against r9).
 * Run r1's reports were lost with the machine it ran on, and the databases of runs r5 to r8 were not kept.

@@ -43,3 +43,14 @@ The slew at the register is now within its limit, and setup is 25.5 ps
 better than in run r11 but still missed. Commit ``12a598d`` lets the ECO's
 slew repair use only buffers of four times the unit drive and more, and
 runs a third round. Run r13 takes it from the same routed database.
+
+The sign-off of the run (``runs/r12/signoff_summary.txt``) read the same
+setup miss and nothing else: its other failures are pending rows of the
+checkout's list whose items now pass (the clock slew at the typical corner
+and the slow data slew).
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.021992 ns (at least 0), u_datapath.u_estimate.e2_sum[164]$_DFF_P_/QN to u_datapath.u_estimate.residual_value[29]$_SDFF_PP0_/D; 2 of 11326 endpoints miss
+   SIGNOFF FAIL iti_canceller (not signed off): 25 passed; failed: clocks, electrical; open: slack, rebuilt
+

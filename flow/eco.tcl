@@ -49,8 +49,18 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0} {
 # Each instance's master and place are kept, so that the nets of new, resized and moved cells can be
 # found and rerouted afterwards
 set before {}
+# The nets on each pin are kept too, because a pin swap changes them and nothing else: run r13's third
+# round swapped the pins of one cell and, judged by master and place alone, rerouted none of its nets.
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 # Slew and hold are repaired with new buffers, which the incremental route then connects. Setup is repaired
 # by sizing, threshold-voltage swaps and pin swaps only, because a routed database has no global routes for
@@ -68,7 +78,10 @@ if {$slew_violations > 0} {
   unset_dont_use $weak_buffers
 }
 if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  # A 5 ps margin covers the move from a round's estimate of its resized cells to their extraction: in run
+  # r13 the three rounds repaired to +0.3, +1.0 and +1.0 ps, and the extraction after each read -1.7, -3.9
+  # and -0.0 ps
+  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 puts "After the repair: [sta::max_slew_violation_count] pins over the slew limit"
@@ -96,7 +109,7 @@ check_placement -verbose
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -364,9 +364,10 @@ sign-off's pending list:
   passed the clock checks in both modes.
 * Setup after the ECO: runs r11 and r12 missed setup by 47.5 and 22.0 ps at
   the slow corner on ``det_residual`` output registers, on a 182 um net that
-  the ECO's slew repair split with weak buffers. Commit ``12a598d`` (run r13)
-  is not yet signed. The figures above are those of run r10, whose ECO
-  added no such buffer.
+  the ECO's slew repair split with weak buffers. Run r13 (commit
+  ``12a598d``) mended that net and missed by 0.026 ps on one other endpoint;
+  the 5 ps margin of ``dc1c99d`` is not yet signed. The figures above are
+  those of run r10, whose ECO added no such buffer.
 * The committed views under ``handoff/`` do not exist yet: they are committed
   from the first signed run.
 

@@ -55,8 +55,11 @@ Since then:
   brought the miss to -22.0 ps, since its second round split the net again
   with a BUFx2 that it read on wire-load models.
 * ``12a598d`` bars buffers under four times the unit drive from the ECO's
-  slew repair and runs three rounds. Run r13 takes it from run r11's routed
-  database; it was running when these notes were written.
+  slew repair and runs three rounds. Run r13, from run r11's routed
+  database, passed every check of the sign-off but setup, which one endpoint
+  missed by 0.026 ps, and the committed views.
+* ``dc1c99d`` gives the ECO's setup repair a 5 ps margin and reroutes the
+  nets of a cell whose pins were swapped. No sign-off has run on it.
 
 Known misses and weaknesses
 ---------------------------

@@ -106,8 +106,12 @@ that made them.
    * - r13
      - ``12a598d``
      - ECO, finish, views and sign-off from run r11's routed database
-       (``make signoff THREADS=8`` in a copy of r12's folder)
-     - Running when this record was written.
+       (``make signoff THREADS=8`` in a copy of r12's folder,
+       ``runs/r13.rst``)
+     - Three ECO rounds with strong buffers mended the long net. Sign-off:
+       every check passed but setup, -0.026 ps on one endpoint, and the
+       views, not committed. The ECO's setup repair gets a 5 ps margin
+       (``dc1c99d``), not yet signed.
 
 Figures
 -------
@@ -220,3 +224,11 @@ report was not kept.
      - 0
      - 0
      - 70,334 placed, 61.1%
+   * - r13
+     - sign-off
+     - -0.03 / -0.03
+     - 36.6 / 10.1
+     - 267.7 / 35.8, 185.4 / 32.2 (tree)
+     - 0
+     - 0
+     - 70,333 placed, 61.1%

@@ -24,8 +24,9 @@ every check of the sign-off but the clock slew at the typical corner: 71.46 ps o
 fill buffer's registers, against 60. Run r9 gave the same figures. Run r11 (commit `2bbed5a`, a clean
 `make signoff`) took that miss away, as its sign-off confirmed in both modes, but its ECO split a long net
 to an output register with a weak buffer and lost 47.5 ps of setup. Run r12 (`f7113e5`, a second ECO
-round) brought that to -22.0 ps. Run r13 (`12a598d`, three rounds with strong buffers only) was running
-when this stop landed (`runs/README.rst`).
+round) brought that to -22.0 ps. Run r13 (`12a598d`, three ECO rounds with strong buffers only) passed
+every check of the sign-off but setup, which one endpoint missed by 0.026 ps, and the committed views
+(`runs/r13.rst`). `dc1c99d` gives the ECO's setup repair a 5 ps margin; no sign-off has run on it.
 
 | requirement | bound | result (run r10 unless named) | source |
 |---|---|---|---|
@@ -63,7 +64,7 @@ so the sign-off's own timing of the block is the whole of it.
 | Trial netlist, first full pass, second review of the plan | done in earlier stops (run r5 signed with its misses listed) |
 | Amendment A1, registered read data | done: RTL, model, vectors, specification and interface; findings R17 to R20 tested by the `handover` and `sectors` runs; RTL freeze at `22ad4b9` because of run r5's final timing report (-31.7 ps on 24 SRAM-to-aligner endpoints) |
 | Setup on the read path | closed: +0.8 ps signed in runs r9 and r10, read stage +102.9 ps placed |
-| Setup after the ECO | open: runs r11 and r12 lost 47.5 and 22.0 ps on a net that the ECO's slew repair split with BUFx2 cells; `12a598d` (run r13) not yet signed |
+| Setup after the ECO | open: runs r11 and r12 lost 47.5 and 22.0 ps on a net that the ECO's slew repair split with BUFx2 cells; run r13 (`12a598d`) mended that net and missed by 0.026 ps on one other endpoint; the 5 ps margin of `dc1c99d` is not yet signed |
 | Amendment A2, clock tree | closed for insertion and skew: 280.9 / 47.0 ps slow and 197.9 / 47.5 ps fast routed; the trunk rule was tried and taken off (below) |
 | Data slew | closed: no pin over the limit at sign-off in runs r9 and r10 |
 | Clock slew at the typical corner | closed: 71.46 ps on 20 pins in run r10; fixed in `2bbed5a`, and the sign-off of run r11 passed the clock checks in both modes |
@@ -72,7 +73,7 @@ so the sign-off's own timing of the block is the whole of it.
 | Surviving mutant | closed: equivalent, proven by k-induction (`make proof-queue`, 3 covers reached, and a fault case that fails) |
 | Channel rule (R21) | done: the channels are exclusive regions for buffers, judged by `make check-floorplan` with a fault case |
 | Hand-off views | scripts and check done; the views of run r10 were built and checked, and are not committed, because they are not those of a signed database |
-| Closure to SIGNOFF PASS and release 1.0 | open: run r13 was running when this stop landed |
+| Closure to SIGNOFF PASS and release 1.0 | open: run r13 missed by 0.026 ps of setup on one endpoint, and no view is committed |
 
 Open items:
 
@@ -84,7 +85,7 @@ Open items:
   159 um wire of 33.4 fF, 350 ps of slew and -47.5 ps of setup after routing. Run r12's second round added
   another BUFx2 on it (-22.0 ps). Both rounds read the new nets on wire-load models (EST-0027), since a
   round has no parasitics for the nets it makes. `12a598d` bars buffers under four times the unit drive from
-  the ECO's slew repair and runs three rounds; not yet seen to pass.
+  the ECO's slew repair and runs three rounds, which mended that net in run r13.
 * The trunk rule of amendment A2 is not applied: the tree builder's own rule stopped the repair with
   ODB-0445, and a rule applied after the repair stopped the global router with GRT-0228 (run r9).
 
@@ -113,6 +114,8 @@ Weaknesses found and not mended:
   start beat is caught by the head-sign check rather than by the underrun flag.
 * The ECO repairs setup by sizing only: on a routed database the resizer has no global routes to rebuffer
   from (RSZ-0074). Within a round, the nets it creates are timed on wire-load models (EST-0027).
+* Until `dc1c99d` the ECO judged a cell changed by its master and place only, so a round that only swapped
+  a cell's pins rerouted none of its nets (run r13's third round, on one cell). Run r13's LVS passed.
 * Until `12a598d` a stage's make recipe was not among its stamped inputs, so a change to a recipe alone
   did not rerun the stage; only the ECO stage has it now.
 * The GDS and SPEF files carry the time they were written, so their checksums change with each build

@@ -228,7 +228,7 @@ report was not kept.
      - sign-off
      - -0.03 / -0.03
      - 36.6 / 10.1
-     - 267.7 / 35.8, 185.4 / 32.2 (tree)
+     - 287.1 / 51.4, 202.9 / 44.2
      - 0
      - 0
      - 70,333 placed, 61.1%

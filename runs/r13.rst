@@ -64,3 +64,9 @@ figures: hold +36.6 ps slow, +22.9 ps typical and +10.1 ps fast in both
 modes, 245.6 ps of clock latency, 43.9 ps of skew, 28.0 ps of port skew,
 1.24% of IR drop (8.7 mV), 74.4 mW on the workload, 70,333 cells and 61.1%
 utilization.
+
+``make check-clock-tree`` on the final database, from the project's own
+checks that follow the sign-off: 287.1 ps of insertion and 51.4 ps of skew at
+the slow corner and 202.9 ps and 44.2 ps at the fast one, against 350 and
+80. The moved leaves cost 6.2 ps of insertion at the slow corner against
+runs r9 and r10 (280.9 ps).

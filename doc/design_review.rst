@@ -263,7 +263,10 @@ check with a fault put in, the faults of R17, R18 and R19 among them.
        the slow corner and 190.1 ps and 37.9 ps at the fast one after the
        tree, inside 330 and 60; 280.9 ps and 47.0 ps, and 197.9 ps and
        47.5 ps, routed, inside 350 and 80. Routing added 5.6 ps of insertion
-       and 8.6 ps of skew at the slow corner. The trunk rule is not applied
+       and 8.6 ps of skew at the slow corner. Run r16, the release run, with
+       the leaf buffers moved to their registers: 280.4 ps and 39.9 ps slow
+       and 194.0 ps and 35.0 ps fast after the tree; 287.0 ps and 51.3 ps,
+       and 202.9 ps and 44.2 ps, routed. The trunk rule is not applied
        (GRT-0228 in run r9). Passes.
    * - R17
      - A commit at beat 4,000 is held, and a start beat at beat 6,000 (a

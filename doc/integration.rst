@@ -6,11 +6,12 @@ copies are the same flat ASAP7 block, hardened once, and the top reads it
 through the views that ``make handoff`` writes. These notes give what the top
 must provide and what it can rely on.
 
-Figures name the run that made them. Run r10, a clean ``make signoff`` of
-commit ``c1c27dc`` on the amended design that registers the read data (RTL of
-``22ad4b9``), is the newest routed and signed run; run r9 gave the same
-figures. Its sign-off failed on one item, the clock slew at the typical
-corner, which the known limits below describe. The block is not released.
+Figures name the run that made them. Release 1.0 is commit ``df33539`` (RTL
+of ``22ad4b9``), signed off by run r16, a clean ``make signoff`` of that
+commit: SIGNOFF PASS. Run r14 built the same database from run r11's routed
+stages with the same flow, and its views are the ones committed under
+``handoff/``, which run r16's sign-off judged equal to its own. Figures
+marked r14 come from probes on run r14's database.
 
 Clocks
 ------
@@ -21,18 +22,23 @@ of the two aligned at the block's pins. The crossings between the two domains
 are timed inside the block as synchronous paths, with no skew between the two
 pins, so the top must not treat the clocks as asynchronous. Any skew that the
 top leaves between the two pins comes straight off the slack of the crossing
-paths. That slack is not reported apart. For hold, run r10 bounds it only by
-the worst hold slack of either clock, +10.0 ps at the fast corner. For setup,
-the worst slack of the block is +0.8 ps at the slow corner, so no setup margin
+paths. That slack is not reported apart. For hold, run r16 bounds it only by
+the worst hold slack of either clock, +10.1 ps at the fast corner. For setup,
+the worst slack of the block is +1.7 ps at the slow corner, so no setup margin
 can be assumed. Until the crossings are reported apart, the top should give
 the two pins the same arrival within a few picoseconds.
 
 Both trees are built inside the block, each from a buffer beside its pin at
 the middle of the south edge. The ``ctl_clk`` tree is delayed at its root
-until its mean arrival matches that of ``clk`` at the slow corner (6.5 ps
-apart after the tree in run r10).
+until its mean arrival matches that of ``clk`` at the slow corner after the
+tree. Routing and the ECO move the two apart: on the final database of run
+r14 the mean arrival at the slow corner is 254.6 ps on ``clk``'s 4,918 clock
+pins and 227.1 ps on ``ctl_clk``'s 190, 27.5 ps apart, and 174.4 ps and
+144.0 ps at the fast corner (``scripts/clock_arrivals.tcl``,
+``runs/r14/clock_arrivals.rpt``). The crossings are timed with these
+arrivals and pass.
 
-.. list-table:: Trees on the final database of run r10 (``make check-clock-tree``, SRAM clock pins counted, without derates)
+.. list-table:: Trees on the final database of run r16 (``make check-clock-tree``, SRAM clock pins counted, without derates)
    :header-rows: 1
 
    * - tree
@@ -42,38 +48,76 @@ apart after the tree in run r10).
      - target (ps)
    * - ``clk``
      - slow
-     - 280.9
-     - 47.0
+     - 287.0
+     - 51.3
      - 350 and 80
    * - ``clk``
      - fast
-     - 197.9
-     - 47.5
+     - 202.9
+     - 44.2
      - 350 and 80
    * - ``ctl_clk``
      - slow
-     - 237.8
-     - 44.0
+     - 238.0
+     - 42.2
      - none
    * - ``ctl_clk``
      - fast
-     - 150.3
-     - 21.1
+     - 150.2
+     - 20.0
      - none
 
-The sign-off of run r10 read 242.5 ps of mean clock latency and 44.8 ps of
-skew. Run r11 moves the leaf buffers of the fill buffer's gated trees, which
-put the ``clk`` tree at 267.7 ps and 35.8 ps at the slow corner after the
-tree (262.8 ps and 32.4 ps in r10); its routed figures are not yet measured.
+The sign-off of run r16 read 245.6 ps of clock latency and 43.9 ps of skew
+on ``clk`` at the slow corner, by its own measure. The latest ``clk`` pins are
+the data registers of the fill buffer's first entry, behind its clock gates;
+the earliest are in the estimate stage.
 
 The Liberty view of each corner carries each tree on its clock pin as two
-arcs, written without derates. The ``max_clock_tree_path`` arc is the latest
-register arrival, which is the insertion delay above. The
-``min_clock_tree_path`` arc is the earliest arrival of the early analysis, so
-the two differ by a little more than the skew above. No view is committed
-yet: the views of run r10 were built and checked against the RTL's ports, and
-the committed ones will carry the values of the signed run that is handed
-off.
+arcs, ``min_clock_tree_path`` and ``max_clock_tree_path``, as
+``write_timing_model`` derives them. They are neither the earliest nor the
+latest register arrival above, and the cause was not found:
+
+.. list-table:: Clock-tree arcs of the committed views (rise) against the register arrivals of run r14 (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - min arc
+     - max arc
+     - earliest
+     - mean
+     - latest
+   * - ``clk``
+     - slow
+     - 182.7
+     - 250.5
+     - 235.7
+     - 254.6
+     - 287.0
+   * - ``clk``
+     - fast
+     - 129.0
+     - 187.1
+     - 158.7
+     - 174.4
+     - 202.9
+   * - ``ctl_clk``
+     - slow
+     - 155.3
+     - 204.4
+     - 195.8
+     - 227.1
+     - 238.0
+   * - ``ctl_clk``
+     - fast
+     - 111.6
+     - 136.4
+     - 130.2
+     - 144.0
+     - 150.2
+
+The fall arcs are 6 to 19 ps above the rise arcs. The top should take the
+block's insertion delay from the mean above, not from the arcs.
 
 Port budgets count from the mean clock arrival at the block's registers. The
 neighbours are therefore balanced to the block's core tree, not to its pin.
@@ -82,18 +126,17 @@ must clock their registers at the block's mean ``clk`` arrival, and the
 detector must capture ``det_`` there, so the top's tree reaches the block's
 ``clk`` pin earlier than those registers by the block's mean insertion delay.
 The AXI4-Lite master is balanced to ``ctl_clk`` in the same way. The views
-give the earliest and latest arrival but not the mean; the mean at the slow
-corner was 242.8 ps after the tree in run r9, and the sign-off of run r10
-read 242.5 ps on the final database. A top-level tree builder that does not read the
-clock-tree arcs must be given the insertion delay at the block's clock pins
-by hand. Otherwise it balances the pin itself with the neighbours' registers,
-the block's registers then clock later than the neighbours' by the whole
-insertion delay (up to 280.9 ps at the slow corner in run r10), and the
-outputs lose that from their budgets while the inputs lose it from their hold
-margin.
+do not give the mean; it is 254.6 ps on ``clk`` and 227.1 ps on ``ctl_clk``
+at the slow corner, and 174.4 ps and 144.0 ps at the fast one (run r14,
+above). A top-level tree builder must be given these insertion delays at the
+block's clock pins by hand. Otherwise it balances the pin itself with the
+neighbours' registers, the block's registers then clock later than the
+neighbours' by the whole insertion delay (up to 287.0 ps at the slow corner),
+and the outputs lose that from their budgets while the inputs lose it from
+their hold margin.
 
-Each port register lies near its clock's mean (the sign-off of run r10 read
-30.1 ps of port skew), and the views fold each port register's arrival into
+Each port register lies near its clock's mean (the sign-off of run r16 read
+28.0 ps of port skew), and the views fold each port register's arrival into
 that port's arcs, so timing at the top through the views sees what is left.
 
 Ports
@@ -180,7 +223,7 @@ shift mode, so that no path goes untimed.
 The pins are placed by the floorplan script on the die edge, horizontal
 layers on the west and east edges and vertical ones on the north and south
 edges. Positions are from the south-west corner of the die (220.91 x 159.03
-um) in orientation R0, as placed in the floorplan of run r10.
+um) in orientation R0, as placed in the floorplan of run r16.
 
 .. list-table:: Pin groups
    :header-rows: 1
@@ -223,19 +266,19 @@ Power
 The supply pins are the block's M9 straps, 1.6 um wide, running north to south
 over the core (y 2.15 to 156.88 um). There are ten of ``VDD`` and ten of
 ``VSS``, each net at a pitch of 21.6 um, with each ``VSS`` strap 3.2 um west
-of a ``VDD`` strap (the first at x = 3.36 and 6.56 um), as built in run r10. The top's M9 grid must either continue these
+of a ``VDD`` strap (the first at x = 3.36 and 6.56 um), as built in run r16. The top's M9 grid must either continue these
 straps, at the same x on the same net, or land on them from above. Neither has
 been tried at a top yet.
 
 The specification allows a static IR drop of 3% of the 0.7 V supply on each
 rail, counted from the block's pins. On the workload the block's own drop
-was 1.25% (8.7 mV) in run r10 (0.93% in run r5, before the amendment). The
+was 1.24% (8.7 mV) in run r16 (0.93% in run r5, before the amendment). The
 drop in the SoC's grid up to the block's pins adds to it, so the SoC's grid
-may drop at most 1.75% (12.3 mV) on each rail at those pins while the block
+may drop at most 1.76% (12.3 mV) on each rail at those pins while the block
 draws its workload power.
 
-The workload (the bench's full-rate test at the typical corner) took 73.9 mW
-in run r10: 46.6 mW in the SRAMs, 5.6 mW in the clock tree and 1.2 mW of
+The workload (the bench's full-rate test at the typical corner) took 74.4 mW
+in run r16: 46.6 mW in the SRAMs, 6.1 mW in the clock tree and 1.2 mW of
 leakage. The analysis takes each SRAM at 3 mW on top of its Liberty view,
 24 mW for the eight. A real SRAM that draws more raises both the power and the
 drop, and the share left to the SoC's grid falls with it.
@@ -281,7 +324,7 @@ Scan replaces all flops but the six of the reset synchronizers with ASAP7's
 SDFH. The chains are stitched by the flow and each stays in one clock domain.
 They start and end near the pins on the south edge.
 
-.. list-table:: Scan chains of run r10 (``make check-scan`` on the hand-off netlist)
+.. list-table:: Scan chains of run r16 (``make check-scan`` on the hand-off netlist)
    :header-rows: 1
 
    * - chain
@@ -353,32 +396,19 @@ Firmware
 Known limits
 ------------
 
-The block is not signed off. These are the misses of the last runs, each
-with its figure and the state of its fix; the last two are the items of the
-sign-off's pending list:
+The block is signed off with nothing open: the sign-off's pending list is
+empty. These are the limits that the top should know:
 
-* Clock slew at the typical corner: 71.46 ps on 20 clock pins of the fill
-  buffer's data registers in run r10, against 60, behind leaf buffers that the
-  tree builder left up to 73 um from their registers. Commit ``2bbed5a``
-  moves such leaf buffers to their registers, and the sign-off of run r11
-  passed the clock checks in both modes.
-* Setup after the ECO: runs r11 and r12 missed setup by 47.5 and 22.0 ps at
-  the slow corner on ``det_residual`` output registers, on a 182 um net that
-  the ECO's slew repair split with weak buffers. Run r13 (commit
-  ``12a598d``) mended that net and missed by 0.026 ps on one other endpoint;
-  the 5 ps margin of ``dc1c99d`` is not yet signed. The figures above are
-  those of run r10, whose ECO added no such buffer.
-* The committed views under ``handoff/`` do not exist yet: they are committed
-  from the first signed run.
-
-Further limits that the top should know:
-
+* Setup is met by +1.7 ps at the slow corner, and hold by +10.1 ps at the
+  fast one (run r16). Flat timing at a top has read hold inside a block a
+  few picoseconds worse than the block alone, which the 10 ps covers.
 * The 23 clock gates of ``clk`` sit on the root net of its tree and see 105 to
   192 ps of clock slew at the typical corner (runs r9 and r11). Insertion and
-  skew at the registers are as given above.
-* Setup is met by +0.8 ps at the slow corner, and hold by +10.0 ps at the fast
-  one (run r10). Flat timing at a top has read hold inside a block a few
-  picoseconds worse than the block alone, which the 10 ps covers.
+  skew at the registers are as given above. The sign-off judges the slew at
+  the 5,100 register clock pins, 57.7 ps at most (run r16), not at the gates.
+* The clock-tree arcs of the Liberty views are not the register arrivals
+  (Clocks, above); the top takes the insertion delay from the mean given
+  there.
 * The SRAMs have a typical timing view only; paths through them are
   estimates at the slow and fast corners, with a wider derate in the
   constraints.
@@ -421,10 +451,15 @@ them begins with a note that it is generated.
        one process corner, so both files carry the same extraction.
      - built only
 
-The files that are built only are identified by their manifest entries. No
-view is handed over yet; the entries of run r10's build are these. The GDS
-and SPEF files carry the time they were written, so their checksums change
-with every build while their sizes and contents stay (runs r9 and r10).
+The committed views are those of run r14's build, which run r16's sign-off
+judged equal to its own. The files that are built only are too large to
+commit (the netlist 8.2 MB, the GDS and each SPEF over 110 MB) and are
+identified by the manifest entries of run r16's build, the release build,
+below. Runs r14 and r16 built the same netlist and views; their GDS files
+differ only in the time stamps of their records, and their SPEF files only
+in the date line. The GDS and SPEF files carry the time they were written, so
+their checksums change with every build while their sizes and contents stay
+(runs r9 and r10, r14 and r16).
 
 .. list-table::
    :header-rows: 1
@@ -432,15 +467,30 @@ with every build while their sizes and contents stay (runs r9 and r10).
    * - file
      - size (bytes)
      - SHA-256
-   * - ``iti_canceller.gds``
-     - 111,751,814
-     - ``3c745dea8998882cf5c288dce8288a642e1a8c856c927836421a20c483b6fa93``
+   * - ``iti_canceller.lef``
+     - 56,361
+     - ``49e788a3d25e9d6dbf27ac056b46aa5c39d245ee0bc56090ca6e9fd674529f1f``
+   * - ``iti_canceller_slow.lib``
+     - 224,426
+     - ``5366f04511d9ef4c4b9dc8cec31ce2a362a70b3c1d001ed1b4d01b818dc4a5ae``
+   * - ``iti_canceller_fast.lib``
+     - 224,151
+     - ``4e99804d8cf40b9944abf48484d22bf376f428d1367eb4966b43e5057ed25207``
+   * - ``iti_canceller_func.sdc``
+     - 168,490
+     - ``c6e927ae54687b5515da893dad37b8b7d59cff020989a0593be61814d7249488``
+   * - ``iti_canceller_shift.sdc``
+     - 171,373
+     - ``ea63a6e0b40ac1dff9c8c34ece6169ea0bc53d18b8aafd8c0401c956eafed73d``
    * - ``iti_canceller.v``
-     - 8,192,253
-     - ``a198d097d6e6ab0c7144cf5cfcf7ba71f97a75312af940f3f8ae5920154fc542``
+     - 8,201,687
+     - ``c562bcad68a159a4592bf643a1b9f2ffa324f3509bfb60ee8a14b90c8c067a88``
+   * - ``iti_canceller.gds``
+     - 112,030,374
+     - ``f51154b6cfdbe54b9dd154728332b39ed9020020ed6be92df8bdb0142c6c8355``
    * - ``iti_canceller_slow.spef``
-     - 115,425,063
-     - ``1cd8365a062fc1019fdbd9afde46bb6b785d9f3a3d91f96930d7a2ccaf04cca4``
+     - 115,868,803
+     - ``8c108c4f180d1340f52b8557d062a4e18dad786b33dd0a0d9bb77b801ddfedfa``
    * - ``iti_canceller_fast.spef``
-     - 115,425,063
-     - ``734b4611ce4dd97fa4f9147c77c2b3c01229004f20b61a274f85b73a17950977``
+     - 115,868,803
+     - ``7f714f4acb6275fe66abc5fc1d3c11444127667e6e9afb6e16ffa39c802f36af``

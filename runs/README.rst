@@ -111,7 +111,29 @@ that made them.
      - Three ECO rounds with strong buffers mended the long net. Sign-off:
        every check passed but setup, -0.026 ps on one endpoint, and the
        views, not committed. The ECO's setup repair gets a 5 ps margin
-       (``dc1c99d``), not yet signed.
+       (``dc1c99d``).
+   * - r14
+     - ``76958b6`` (flow of ``dc1c99d``), then ``df33539``
+     - ECO, finish, views and sign-off from run r11's routed database
+       (``make signoff THREADS=6`` in a copy of r11's stages,
+       ``runs/r14.rst``)
+     - The margin made the first ECO round swap 18 cells to a faster
+       threshold voltage: setup +1.7 ps after extraction. Its views were
+       committed and the pending list emptied (``df33539``); its sign-off
+       at that commit: SIGNOFF PASS, without ``--record``.
+   * - r15
+     - ``76958b6``
+     - ``make signoff THREADS=8`` from a clean checkout
+     - Stopped in detailed routing once run r14 showed that the views were
+       the last open item; run r16 took its place at the commit that holds
+       them. No record.
+   * - r16
+     - ``df33539``
+     - release: ``make signoff THREADS=12`` from a clean checkout with an
+       empty build folder (``runs/r16.rst``)
+     - 187 minutes. SIGNOFF PASS with ``--record`` (29 passed), and every
+       own check passed. Equal to run r14 in every figure, view and
+       netlist. Release 1.0.
 
 Figures
 -------
@@ -229,6 +251,22 @@ report was not kept.
      - -0.03 / -0.03
      - 36.6 / 10.1
      - 287.1 / 51.4, 202.9 / 44.2
+     - 0
+     - 0
+     - 70,333 placed, 61.1%
+   * - r14
+     - sign-off
+     - 1.7 / 0.0
+     - 36.8 / 10.1
+     - 287.0 / 51.3, 202.9 / 44.2
+     - 0
+     - 0
+     - 70,333 placed, 61.1%
+   * - r16
+     - sign-off (release)
+     - 1.7 / 0.0
+     - 36.8 / 10.1
+     - 287.0 / 51.3, 202.9 / 44.2
      - 0
      - 0
      - 70,333 placed, 61.1%

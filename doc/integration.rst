@@ -67,8 +67,11 @@ arrivals and pass.
      - 20.0
      - none
 
-The sign-off of run r16 read 245.6 ps of clock latency and 43.9 ps of skew
-on ``clk`` at the slow corner, by its own measure. The latest ``clk`` pins are
+The sign-off of run r16 measures the clock arrival as the mean over the
+port registers, 389 of ``clk`` and 187 of ``ctl_clk``, by its own timing:
+245.6 ps, 194.6 ps and 168.4 ps on ``clk`` at the slow, typical and fast
+corner, and 219.8 ps, 167.6 ps and 140.0 ps on ``ctl_clk``. It read 43.9 ps
+of skew on ``clk`` at the slow corner. The latest ``clk`` pins are
 the data registers of the fill buffer's first entry, behind its clock gates;
 the earliest are in the estimate stage.
 
@@ -117,7 +120,8 @@ latest register arrival above, and the cause was not found:
      - 150.2
 
 The fall arcs are 6 to 19 ps above the rise arcs. The top should take the
-block's insertion delay from the mean above, not from the arcs.
+block's insertion delay from the sign-off's port-register means above, not
+from the arcs.
 
 Port budgets count from the mean clock arrival at the block's registers. The
 neighbours are therefore balanced to the block's core tree, not to its pin.
@@ -126,10 +130,12 @@ must clock their registers at the block's mean ``clk`` arrival, and the
 detector must capture ``det_`` there, so the top's tree reaches the block's
 ``clk`` pin earlier than those registers by the block's mean insertion delay.
 The AXI4-Lite master is balanced to ``ctl_clk`` in the same way. The views
-do not give the mean; it is 254.6 ps on ``clk`` and 227.1 ps on ``ctl_clk``
-at the slow corner, and 174.4 ps and 144.0 ps at the fast one (run r14,
-above). A top-level tree builder must be given these insertion delays at the
-block's clock pins by hand. Otherwise it balances the pin itself with the
+do not give the mean. The port registers' mean, which the sign-off judges
+the port skew against, is 245.6 ps on ``clk`` and 219.8 ps on ``ctl_clk`` at
+the slow corner and 168.4 ps and 140.0 ps at the fast one (run r16, above);
+the mean over all clock pins is 9 ps later on ``clk`` and 7 ps later on
+``ctl_clk`` at the slow corner (run r14). A top-level tree builder must be
+given the port registers' means at the block's clock pins by hand. Otherwise it balances the pin itself with the
 neighbours' registers, the block's registers then clock later than the
 neighbours' by the whole insertion delay (up to 287.0 ps at the slow corner),
 and the outputs lose that from their budgets while the inputs lose it from
@@ -407,7 +413,7 @@ empty. These are the limits that the top should know:
   skew at the registers are as given above. The sign-off judges the slew at
   the 5,100 register clock pins, 57.7 ps at most (run r16), not at the gates.
 * The clock-tree arcs of the Liberty views are not the register arrivals
-  (Clocks, above); the top takes the insertion delay from the mean given
+  (Clocks, above); the top takes the insertion delay from the port-register means given
   there.
 * The SRAMs have a typical timing view only; paths through them are
   estimates at the slow and fast corners, with a wider derate in the

@@ -38,7 +38,7 @@ those that run r14 built from the same flow, and the sign-off proved them equal 
 | 3. Control clock | 500 MHz | +273.8 ps setup, +15.6 ps hold | final report |
 | 4. Core insertion delay | <= 350 ps, both corners | 287.0 ps slow, 202.9 ps fast (tree stage: 280.4 and 194.0 against 330) | `make check-clock-tree`, `check-clock-tree-cts` |
 | 4. Core skew, SRAMs included | <= 80 ps, both corners | 51.3 ps slow, 44.2 ps fast (tree stage: 39.9 and 35.0 against 60) | `make check-clock-tree`, `check-clock-tree-cts` |
-| 4. Clock slew at the clock pins | <= 60 ps | 57.7 ps at most, over the 5,100 register clock pins at every corner | sign-off clocks |
+| 4. Clock slew at the clock pins | <= 60 ps | 57.7 ps at most over the 5,100 register clock pins, at the typical corner where the sign-off judges it; the 23 clock gates are not judged (below) | sign-off clocks |
 | 5. Sample to residual | <= 4 cycles | 4 | `make check-latency`, and the bench's assertion |
 | 5. Tap loop | <= 7 cycles | 5 | `make check-latency`, and the bench's assertion |
 | 6. Port budgets and port registers | 400, 400, 550, 900 ps | budgets as specified, met; port skew 28.0 ps | sign-off slack and clocks |

@@ -154,9 +154,9 @@ committed.
 | `make proof-queue` | the k-induction proof that the surviving mutant of the queue is equivalent |
 | `make taps-study` | synthesis at 7, 9 and 11 taps |
 
-On this machine a clean `make signoff THREADS=12` took 187 minutes (run r16, the release run, beside
-sign-off runs at 1 to 4 threads): placement 21, clock tree 12, global route 29, detailed route 36, ECO
-(three rounds) 37, hand-off views 8, sign-off 24 and the project's own checks 9 minutes. A clean
-`make signoff THREADS=8` of `c1c27dc` took 180 minutes (run r10) with one ECO round. `.ci/run` passed in 1,725 s on a clean checkout of `2bbed5a` with an
-empty `HOME`, at its own thread count (placement at 8 threads beside the function checks at `-j 8`),
-while run r11 used 12 threads for global and detailed routing beside it.
+On this machine a clean `make signoff THREADS=12` took 187 minutes (run r16, the release run, beside sign-off
+runs at 1 to 4 threads): placement 21, clock tree 12, global route 29, detailed route 36, ECO (three rounds)
+37, hand-off views 8, sign-off 24 and the project's own checks 9 minutes. A clean `make signoff THREADS=8` of
+`c1c27dc` took 180 minutes (run r10) with one ECO round. `.ci/run` passed in 1,672 s (27 min 52 s) on a clean
+checkout of `2d75a9e` with an empty `HOME`, at its own thread count (placement at 8 threads beside the
+function checks at `-j 8`), with nothing else running.

@@ -14,12 +14,13 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/settings.tcl flow/report.tcl flow/im
 PDN_INPUTS := flow/pdn.tcl flow/settings.tcl constraints/func.sdc $(DESIGN_DIR)/floorplan.sha256
 PLACE_INPUTS := flow/place.tcl flow/clock_port.tcl flow/settings.tcl flow/report.tcl flow/image.py constraints/func.sdc $(DESIGN_DIR)/pdn.sha256
 
-# A stage reruns when the hash of its inputs and tool differs from the one kept beside its output, not when
-# a file is newer, so a fresh checkout over a current build folder rebuilds nothing.
+# A stage reruns when the hash of its inputs, tool and recipe differs from the one kept beside its output,
+# not when a file is newer, so a fresh checkout over a current build folder rebuilds nothing, and a change
+# to a stage's command alone reruns that stage. The recipe is hashed as make expands it.
 # Arguments: stage name, output, inputs, tool version command, command.
 define stage
 	@mkdir -p $(DESIGN_DIR)
-	@hash=$$({ sha256sum $(3); $(4); } | sha256sum | cut -d ' ' -f 1); \
+	@hash=$$({ sha256sum $(3); $(4); printf '%s\n' '$(subst ','\'',$(5))'; } | sha256sum | cut -d ' ' -f 1); \
 	if [ -f $(DESIGN_DIR)/$(2) ] && [ "$$(cat $(DESIGN_DIR)/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): up to date"; \
 	else \

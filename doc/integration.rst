@@ -406,8 +406,7 @@ The block is signed off with nothing open: the sign-off's pending list is
 empty. These are the limits that the top should know:
 
 * Setup is met by +1.7 ps at the slow corner, and hold by +10.1 ps at the
-  fast one (run r16). Flat timing at a top has read hold inside a block a
-  few picoseconds worse than the block alone, which the 10 ps covers.
+  fast one (run r16).
 * The 23 clock gates of ``clk`` sit on the root net of its tree and see 105 to
   192 ps of clock slew at the typical corner (runs r9 and r11). Insertion and
   skew at the registers are as given above. The sign-off judges the slew at

@@ -56,8 +56,7 @@ clock_tree_synthesis \
 # CLOCK GATES
 # The tree builder delays the register tree with delay buffers of its own to match the trees below the
 # clock gates, which put the latest registers at 340 ps at the slow corner. The delay buffers are removed,
-# and every clock gate moves two levels up the tree, so that the gated trees start about 45 ps earlier.
-# The leaf balance below evens out the rest.
+# and the leaf balance below evens out the rest.
 proc bypass {buffer} {
   set input_net [[$buffer findITerm A] getNet]
   set output_net [[$buffer findITerm Y] getNet]
@@ -76,20 +75,120 @@ foreach name $delay_buffers {
 }
 puts "Tree builder's delay buffers removed: [llength $delay_buffers]"
 
-set gates 0
+# GATE DRIVERS
+# The tree builder spreads the leaves of its tree above the clock gates by its H-tree, not by where the
+# gates stand, and run r16's fix hung every gate on the root net instead, 25 loads over 148 um with 105 to
+# 192 ps of slew at the gates. That tree is taken out. The gates of each clock are grouped within 20 um,
+# and each group gets a BUFx16f at its middle, fed from the root net, so that a gate sees a short net from
+# a strong driver and the gated trees start no later than from the root net itself. A group within 25 um
+# of the root buffer stays on the root net, where a driver would add only its own delay.
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+set gate_groups {}
+set gate_tree {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
-  for {set level 0} {$level < 2} {incr level} {
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set feed [[[$driver getInst] findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $feed
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      error "clock gate [$inst getName] is not below a buffer of the tree builder"
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {[$above getFirstOutput] eq "NULL"} break
+    dict set gate_tree [[$driver getInst] getName] 1
+    set net $above
   }
-  incr gates
+  $clock_pin disconnect
+  dict lappend gate_groups [$net getName] $inst
 }
-puts "Clock gates moved up the tree: $gates"
+
+# Buffers of the old gate tree that now drive only the tree builder's dummy loads go, with the dummies
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach name [dict keys $gate_tree] {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} continue
+    set output_net [[$buffer findITerm Y] getNet]
+    set dummies {}
+    set live 0
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        set live 1
+      }
+    }
+    if {$live} continue
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    incr removed
+    set changed 1
+  }
+}
+puts "Buffers of the tree builder's gate tree removed: $removed"
+
+set drivers 0
+dict for {root_name gates} $gate_groups {
+  set root_net [$block findNet $root_name]
+  set groups {}
+  foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $gates] {
+    lassign [$inst getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] members x_low x_high y_low y_high
+      set x_low [expr {min($x_low, $x)}]
+      set x_high [expr {max($x_high, $x)}]
+      set y_low [expr {min($y_low, $y)}]
+      set y_high [expr {max($y_high, $y)}]
+      if {$x_high - $x_low <= 20 * $dbu && $y_high - $y_low <= 20 * $dbu} {
+        lset groups $index [list [concat $members [list $inst]] $x_low $x_high $y_low $y_high]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $inst] $x $x $y $y]
+    }
+  }
+  lassign [[[$root_net getFirstOutput] getInst] getLocation] root_x root_y
+  foreach group $groups {
+    lassign $group members x_low x_high y_low y_high
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      [$inst findITerm CLK] connect $root_net
+      lappend pins [[$inst findITerm CLK] getName]
+    }
+    set reach [expr {max(abs($x_low - $root_x), abs($x_high - $root_x)) + max(abs($y_low - $root_y), abs($y_high - $root_y))}]
+    if {$reach <= 25 * $dbu} {
+      puts [format "%d gates stay on %s, within %.1f um of its driver" [llength $members] $root_name [expr {double($reach) / $dbu}]]
+      continue
+    }
+    set x [expr {double($sum_x) / [llength $members] / $dbu}]
+    set y [expr {double($sum_y) / [llength $members] / $dbu}]
+    set name clkgate_${root_name}_$drivers
+    insert_buffer -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "Gate driver %s at %.1f %.1f for %d gates on %s" $name $x $y [llength $members] $root_name]
+    incr drivers
+  }
+}
+puts "Gate drivers: $drivers"
 
 # LEAF PLACEMENT
 # Below a clock gate whose registers lie in one corner of its region, the tree builder leaves leaf buffers
@@ -145,10 +244,6 @@ puts "Leaf buffers moved: $moved_leaves"
 # as a leaf like any other, since the read data is registered and the SRAM needs no early clock.
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
 }
 
 foreach entry $sram_pins {
@@ -324,8 +419,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The 15 ps of hold margin covers the move from estimated to extracted parasitics and the few ps by
-# which flat timing at the top reads hold inside a block worse than the block alone.
+# The 15 ps of hold margin covers the move from estimated to extracted parasitics
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
 legalize

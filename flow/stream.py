@@ -60,9 +60,12 @@ if "V1" not in via_layers:
     errors += 1
 
 # OUTPUT
+# Written without time stamps, so that two builds of one commit give equal files
 output = db.Layout()
 output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)
-output.write(gds_file)
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(gds_file, save_options)
 print(f"Wrote {gds_file}")
 sys.exit(1 if errors else 0)

@@ -175,8 +175,8 @@ Slack per corner and mode from the sign-off's figures:
    shift  TT         6141.1        22.1
    shift  FF         6307.3        10.0
 
-Hold is at least +10.0 ps at every corner in both modes, above the +5 ps
-that issue 7 asks for. The sign-off read 242.5 ps of clock latency, 44.8 ps
+Hold is at least +10.0 ps at every corner in both modes, above the closure
+target of +5 ps at sign-off. The sign-off read 242.5 ps of clock latency, 44.8 ps
 of skew, 30.1 ps of port skew, 1.25% of static IR drop (8.7 mV) and
 73.9 mW on the workload. The project's own checks (``make -k checks``)
 passed, the hand-off views' check with them.

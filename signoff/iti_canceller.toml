@@ -93,7 +93,7 @@ names = [
 ]
 reason = "address bits 1:0 select a byte within a word register, and write data bits 31:16 have no register bits"
 
-# Views that a top reads, written by make handoff and committed by make handoff-commit
+# Views that a top reads and the final netlist, written by make handoff and committed by make handoff-commit
 [[rebuilt]]
 committed = "handoff/iti_canceller.lef"
 built = "build/iti_canceller/handoff/iti_canceller.lef"
@@ -113,3 +113,7 @@ built = "build/iti_canceller/handoff/iti_canceller_func.sdc"
 [[rebuilt]]
 committed = "handoff/iti_canceller_shift.sdc"
 built = "build/iti_canceller/handoff/iti_canceller_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/iti_canceller.v"
+built = "build/iti_canceller/handoff/iti_canceller.v"

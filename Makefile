@@ -63,9 +63,11 @@ check-floorplan-fault: place
 
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/gate_slew.mk
 include formal/formal.mk
 include flow/handoff.mk
 include scripts/views.mk
+include scripts/account.mk
 
 # VERIFICATION
 

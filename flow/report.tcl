@@ -68,7 +68,7 @@ proc cell_units {block} {
     set cell($id) [expr {![$master isBlock]}]
     set buffer($id) [regexp {^(BUF|INV|HB)} $master_name]
     set name [string map {\\ {}} [$inst getName]]
-    if {[string match ICG* $master_name] || [regexp {^(clkbuf|clkload|clkbal|clkdly|delaybuf)} $name]} {
+    if {[string match ICG* $master_name] || [regexp {^(clkbuf|clkload|clkbal|clkdly|clkgate|delaybuf)} $name]} {
       set unit($id) clock
       set how($id) name
       continue

@@ -31,6 +31,12 @@ set_clock_latency -source 0 [all_clocks]
 set view $handoff/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $view
 
+# CLOCK-TREE ARCS
+# write_timing_model sets the SDC's derates aside while it times the view, so the log gives the pins
+# behind each clock's min and max arc without derates too
+unset_timing_derate
+report_clock_latency -include_internal_latency -digits 1
+
 # SUPPLY PINS
 # write_timing_model writes the supply ports as plain inputs. They become pg_pin groups with a voltage map,
 # as in the SRAM's view, so that a top reads them as supplies.

@@ -36,6 +36,30 @@ proc read_view {item path args} {
   return [expr {[llength $warnings] == 0}]
 }
 
+# {min|max rise|fall} -> ps of the clock-tree arcs on one pin of a view
+proc tree_arcs {path clock} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set start [string first "\n    pin(\"$clock\") \{" $text]
+  if {$start < 0 || ![regexp -indices -start [expr {$start + 1}] {\n    \S} $text end]} {
+    error "$path has no pin $clock"
+  }
+  set arcs {}
+  foreach group [lrange [split [string map [list "timing() \{" \x01] [string range $text $start [lindex $end 0]]] \x01] 1 end] {
+    if {![regexp {timing_type : (min|max)_clock_tree_path;} $group -> side]} continue
+    if {![string match "*timing_sense : positive_unate;*" $group]} {
+      error "$path has a $side clock-tree arc on $clock that is not positive unate"
+    }
+    foreach rf {rise fall} {
+      if {[regexp [format {cell_%s\(scalar\) \{\s*values\("([-0-9.e]+)"\);} $rf] $group -> value]} {
+        dict set arcs [list $side $rf] $value
+      }
+    }
+  }
+  return $arcs
+}
+
 proc first_line {path} {
   set file [open $path]
   gets $file line
@@ -94,6 +118,65 @@ def entries(path):
 for entry in entries(sys.argv[1]):
     for port in entry["ports"]:
         print(port)
+}
+
+# CLOCK ARRIVALS
+# The arc check below runs this part in a session of its own for each corner, because a session with both
+# corners mixes their clock latencies. Only the SDC's create_clock lines are read, so that neither the
+# derates nor the port driver enter the arrivals, as they do not enter write_timing_model's arcs.
+if {[info exists ::env(ARRIVAL_CORNER)]} {
+  set corner $::env(ARRIVAL_CORNER)
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+  set process [dict get {slow SS fast FF} $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty $lib_dir/fakeram_256x128.lib
+  read_db $::env(FINAL_ODB)
+
+  set source [open $::env(CHECK_SDC)]
+  set lines [split [read $source] \n]
+  close $source
+  set clocks [lsearch -all -inline -glob $lines "create_clock *"]
+  if {[llength $clocks] == 0} {
+    error "$::env(CHECK_SDC) has no create_clock"
+  }
+  foreach line $clocks {
+    eval $line
+  }
+  set_propagated_clock [all_clocks]
+  read_spef [file rootname $::env(FINAL_ODB)]_$corner.spef
+
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    foreach rf {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
+          if {$mark ne [dict get {rise ^ fall v} $rf]} continue
+          set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $rf]}]]
+          set key [list $clock $side $rf]
+          if {![dict exists $arrivals $key] || [tcl::mathfunc::$side $time [lindex [dict get $arrivals $key] 0]] != [lindex [dict get $arrivals $key] 0]} {
+            dict set arrivals $key [list $time [get_full_name $pin]]
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  dict for {key value} $arrivals {
+    puts "ARRIVAL $key [join $value]"
+  }
+  exit
 }
 
 set rtl_ports {}
@@ -278,6 +361,54 @@ if {[catch {
       set roles [lsort -unique $roles]
       result ${corner}_insertion_$clock [expr {"min clock tree path" in $roles && "max clock tree path" in $roles}] \
         "arcs on $clock: [join $roles {, }]"
+    }
+
+    # Each clock-tree arc lies within 5 ps of the arrival at the register and SRAM clock pins of the final
+    # database at the view's corner: the min arc at the earliest arrival of the min analysis, the max arc at
+    # the latest of the max analysis, as a top times them
+    set tolerance 5.0
+    if {[catch {exec env ARRIVAL_CORNER=$corner openroad -no_splash -no_init -exit -threads $::env(ARRIVAL_THREADS) \
+        [info script] 2>@1} output]} {
+      result ${corner}_arrivals 0 "arrival session on $::env(FINAL_ODB) failed: [join [lrange [split $output \n] end-3 end] { / }]"
+      continue
+    }
+    set arrivals {}
+    foreach line [split $output \n] {
+      if {[regexp {^ARRIVAL (\S+) (min|max) (rise|fall) ([-0-9.e]+) (\S+)$} $line -> clock side rf time pin]} {
+        dict set arrivals [list $clock $side $rf] [list $time $pin]
+      }
+    }
+    foreach clock {clk ctl_clk} {
+      if {[catch {tree_arcs $lib_path $clock} arcs]} {
+        result ${corner}_tree_$clock 0 $arcs
+        continue
+      }
+      set problems {}
+      set notes {}
+      foreach side {min max} {
+        foreach rf {rise fall} {
+          set key [list $side $rf]
+          set sink [expr {$side eq "min" ? "earliest" : "latest"}]
+          if {![dict exists $arcs $key]} {
+            lappend problems "no $side $rf arc"
+          } elseif {![dict exists $arrivals [list $clock $side $rf]]} {
+            lappend problems "no $rf arrival of $clock at a register or SRAM clock pin"
+          } else {
+            lassign [dict get $arrivals [list $clock $side $rf]] time pin
+            set arc [dict get $arcs $key]
+            lappend notes [format "%s %s %.1f against %.1f" $side $rf $arc $time]
+            if {abs($arc - $time) > $tolerance} {
+              lappend problems [format "%s %s arc %.1f ps against the %s sink arrival %.1f ps at %s (%.1f ps off, limit %.0f ps)" \
+                $side $rf $arc $sink $time $pin [expr {abs($arc - $time)}] $tolerance]
+            }
+          }
+        }
+      }
+      set detail "arcs [join $notes {, }] ps at the register and SRAM clock pins of $::env(FINAL_ODB)"
+      if {[llength $problems]} {
+        set detail [join $problems {; }]
+      }
+      result ${corner}_tree_$clock [expr {[llength $problems] == 0}] $detail
     }
   }
 

@@ -36,9 +36,11 @@ set slew_violations [sta::max_slew_violation_count]
 puts [format "Before the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over the slew limit" \
   $setup_slack $hold_slack $slew_violations]
 
-# The ECO only acts on what the extracted timing shows, and keeps the hold margin of the flow's last repair
-# below which a routed hold slack is taken as a violation
-set hold_margin 10
+# The ECO only acts on what the extracted timing shows, and keeps the 15 ps hold margin of the flow's
+# earlier repairs. The sign-off times one corner a session and reads input hold lower than this two-corner
+# session does: with 10 ps here, run r17's worst path, from fill_tdata[95], read +10.0 ps in the flow and
+# +4.6 ps at sign-off.
+set hold_margin 15
 if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0} {
   puts "No violation, the routed database passes unchanged"
   write_db $design_dir/$eco_out.odb

@@ -6,12 +6,12 @@ copies are the same flat ASAP7 block, hardened once, and the top reads it
 through the views that ``make handoff`` writes. These notes give what the top
 must provide and what it can rely on.
 
-Figures name the run that made them. Release 1.0 is commit ``df33539`` (RTL
-of ``22ad4b9``), signed off by run r16, a clean ``make signoff`` of that
-commit: SIGNOFF PASS. Run r14 built the same database from run r11's routed
-stages with the same flow, and its views are the ones committed under
-``handoff/``, which run r16's sign-off judged equal to its own. Figures
-marked r14 come from probes on run r14's database.
+Figures name the run that made them. Release 1.1 is commit ``5f77ba9`` (RTL
+of ``22ad4b9``), signed off by run r19, a clean ``make signoff`` of that
+commit: SIGNOFF PASS. Its views and final netlist are committed under
+``handoff/``; run r18 built them from run r17's routed database with the same
+flow, and run r19's sign-off judged them equal to its own. Release 1.0 is
+commit ``df33539`` (run r16).
 
 Clocks
 ------
@@ -22,23 +22,22 @@ of the two aligned at the block's pins. The crossings between the two domains
 are timed inside the block as synchronous paths, with no skew between the two
 pins, so the top must not treat the clocks as asynchronous. Any skew that the
 top leaves between the two pins comes straight off the slack of the crossing
-paths. That slack is not reported apart. For hold, run r16 bounds it only by
-the worst hold slack of either clock, +10.1 ps at the fast corner. For setup,
-the worst slack of the block is +1.7 ps at the slow corner, so no setup margin
-can be assumed. Until the crossings are reported apart, the top should give
-the two pins the same arrival within a few picoseconds.
+paths. That slack is not reported apart. For hold, run r19 bounds it only by
+the worst hold slack of either clock, +8.7 ps at the fast corner. For
+setup, the worst slack of the block is +4.2 ps at the slow corner, so
+little setup margin can be assumed. Until the crossings are reported apart,
+the top should give the two pins the same arrival within a few picoseconds.
 
 Both trees are built inside the block, each from a buffer beside its pin at
-the middle of the south edge. The ``ctl_clk`` tree is delayed at its root
-until its mean arrival matches that of ``clk`` at the slow corner after the
-tree. Routing and the ECO move the two apart: on the final database of run
-r14 the mean arrival at the slow corner is 254.6 ps on ``clk``'s 4,918 clock
-pins and 227.1 ps on ``ctl_clk``'s 190, 27.5 ps apart, and 174.4 ps and
-144.0 ps at the fast corner (``scripts/clock_arrivals.tcl``,
-``runs/r14/clock_arrivals.rpt``). The crossings are timed with these
-arrivals and pass.
+the middle of the south edge. The clock gates of ``clk`` hang on four
+BUFx16f drivers of their own, one for each group of gates within 20 um, fed
+from the root net; the twelve gates of ``ctl_clk`` lie within 15 um of its
+root buffer and hang on its root net. Every clock-gate clock pin sees at
+most 30.6 ps of slew at the typical corner (``make check-gate-slew``,
+run r19). The ``ctl_clk`` tree is delayed at its root until its mean arrival
+matches that of ``clk`` at the slow corner after the tree.
 
-.. list-table:: Trees on the final database of run r16 (``make check-clock-tree``, SRAM clock pins counted, without derates)
+.. list-table:: Trees on the final database of run r19 (``make check-clock-tree``, SRAM clock pins counted, without derates)
    :header-rows: 1
 
    * - tree
@@ -48,102 +47,93 @@ arrivals and pass.
      - target (ps)
    * - ``clk``
      - slow
-     - 287.0
-     - 51.3
+     - 274.7
+     - 46.4
      - 350 and 80
    * - ``clk``
      - fast
-     - 202.9
-     - 44.2
+     - 192.4
+     - 43.8
      - 350 and 80
    * - ``ctl_clk``
      - slow
-     - 238.0
-     - 42.2
+     - 234.3
+     - 39.2
      - none
    * - ``ctl_clk``
      - fast
-     - 150.2
-     - 20.0
+     - 147.7
+     - 17.8
      - none
 
-The sign-off of run r16 measures the clock arrival as the mean over the
-port registers, 389 of ``clk`` and 187 of ``ctl_clk``, by its own timing:
-245.6 ps, 194.6 ps and 168.4 ps on ``clk`` at the slow, typical and fast
-corner, and 219.8 ps, 167.6 ps and 140.0 ps on ``ctl_clk``. It read 43.9 ps
-of skew on ``clk`` at the slow corner. The latest ``clk`` pins are
-the data registers of the fill buffer's first entry, behind its clock gates;
-the earliest are in the estimate stage.
-
 The Liberty view of each corner carries each tree on its clock pin as two
-arcs, ``min_clock_tree_path`` and ``max_clock_tree_path``, as
-``write_timing_model`` derives them. They are neither the earliest nor the
-latest register arrival above, and the cause was not found:
+arcs. ``min_clock_tree_path`` is the earliest arrival at a register or SRAM
+clock pin in the min analysis and ``max_clock_tree_path`` the latest in the
+max analysis, both with an ideal edge at the pin and without the
+constraints' derates. The clock gates' own pins are not among them. ``make
+check-views`` compares every arc with the arrivals on the final database
+and its parasitics, within 5 ps; in run r19 they agree to 0.1 ps:
 
-.. list-table:: Clock-tree arcs of the committed views (rise) against the register arrivals of run r14 (ps)
+.. list-table:: Clock-tree arcs of the committed views (ps, rise / fall)
    :header-rows: 1
 
    * - clock
      - corner
      - min arc
      - max arc
-     - earliest
-     - mean
-     - latest
    * - ``clk``
      - slow
-     - 182.7
-     - 250.5
-     - 235.7
-     - 254.6
-     - 287.0
+     - 180.8 / 190.4
+     - 238.0 / 252.4
    * - ``clk``
      - fast
-     - 129.0
-     - 187.1
-     - 158.7
-     - 174.4
-     - 202.9
+     - 125.0 / 130.8
+     - 176.5 / 193.2
    * - ``ctl_clk``
      - slow
-     - 155.3
-     - 204.4
-     - 195.8
-     - 227.1
-     - 238.0
+     - 154.7 / 172.8
+     - 200.8 / 213.0
    * - ``ctl_clk``
      - fast
-     - 111.6
-     - 136.4
-     - 130.2
-     - 144.0
-     - 150.2
+     - 111.4 / 119.1
+     - 134.0 / 142.6
 
-The fall arcs are 6 to 19 ps above the rise arcs. The top should take the
-block's insertion delay from the sign-off's port-register means above, not
-from the arcs.
+The top can take the block's insertion delay from these arcs. They assume a
+sharp edge at the pin: a top that drives the pin with the slew of a BUFx2,
+as the block's constraints model, finds the sinks about 10 to 14 ps later
+at the slow corner and 4 to 5 ps later at the fast one. Release 1.0's notes
+compared the arcs with ``scripts/clock_arrivals.tcl``, which adds the
+constraints' driving cell on the clock port and reads the max analysis
+only, hence the gap that those notes reported.
 
-Port budgets count from the mean clock arrival at the block's registers. The
-neighbours are therefore balanced to the block's core tree, not to its pin.
-The equalizer that launches ``smp_`` and the decoder that drives ``fill_``
-must clock their registers at the block's mean ``clk`` arrival, and the
-detector must capture ``det_`` there, so the top's tree reaches the block's
-``clk`` pin earlier than those registers by the block's mean insertion delay.
-The AXI4-Lite master is balanced to ``ctl_clk`` in the same way. The views
-do not give the mean. The port registers' mean, which the sign-off judges
-the port skew against, is 245.6 ps on ``clk`` and 219.8 ps on ``ctl_clk`` at
-the slow corner and 168.4 ps and 140.0 ps at the fast one (run r16, above);
-the mean over all clock pins is 9 ps later on ``clk`` and 7 ps later on
-``ctl_clk`` at the slow corner (run r14). A top-level tree builder must be
-given the port registers' means at the block's clock pins by hand. Otherwise it balances the pin itself with the
-neighbours' registers, the block's registers then clock later than the
-neighbours' by the whole insertion delay (up to 287.0 ps at the slow corner),
-and the outputs lose that from their budgets while the inputs lose it from
-their hold margin.
+The sign-off of run r19 measures the clock arrival as the mean over the
+port registers, 389 of ``clk`` and 187 of ``ctl_clk``, by its own timing:
+237.3 ps, 186.3 ps and 160.3 ps on ``clk`` at the slow, typical and fast corner, and
+218.2 ps, 166.4 ps and 139.1 ps on ``ctl_clk``. It read 42.2 ps of skew on ``clk`` at the
+slow corner. The latest ``clk`` pins are the data registers of the fill
+buffer's first entry, behind its clock gate.
 
-Each port register lies near its clock's mean (the sign-off of run r16 read
-28.0 ps of port skew), and the views fold each port register's arrival into
-that port's arcs, so timing at the top through the views sees what is left.
+Port budgets count from the mean clock arrival at the block's port
+registers. The neighbours are therefore balanced to the block's core tree,
+not to its pin. The equalizer that launches ``smp_`` and the decoder that
+drives ``fill_`` must clock their registers at the block's mean ``clk``
+arrival, and the detector must capture ``det_`` there, so the top's tree
+reaches the block's ``clk`` pin earlier than those registers by the block's
+mean insertion delay. The AXI4-Lite master is balanced to ``ctl_clk`` in the
+same way. The views give the earliest and the latest arrival, not that
+mean, so a top-level tree builder must be given the port registers' means
+above at the block's clock pins by hand. Otherwise it balances the pin
+itself with the neighbours' registers, the block's registers then clock
+later than the neighbours' by the whole insertion delay (up to 274.7 ps
+at the slow corner), and the outputs lose that from their budgets while the
+inputs lose it from their hold margin.
+
+Each port register lies near its clock's mean (the sign-off of run r19 read
+26.7 ps of port skew), and the views fold each port register's arrival
+into that port's arcs, so timing at the top through the views sees what is
+left. The latest port registers are the fill buffer's first entry, behind
+its clock gate, and their input hold from ``fill_tdata`` is the block's
+worst hold path at the fast corner.
 
 Ports
 -----
@@ -278,13 +268,13 @@ been tried at a top yet.
 
 The specification allows a static IR drop of 3% of the 0.7 V supply on each
 rail, counted from the block's pins. On the workload the block's own drop
-was 1.24% (8.7 mV) in run r16 (0.93% in run r5, before the amendment). The
+was 1.24% (8.7 mV) in run r19 (0.93% in run r5, before the amendment). The
 drop in the SoC's grid up to the block's pins adds to it, so the SoC's grid
 may drop at most 1.76% (12.3 mV) on each rail at those pins while the block
 draws its workload power.
 
-The workload (the bench's full-rate test at the typical corner) took 74.4 mW
-in run r16: 46.6 mW in the SRAMs, 6.1 mW in the clock tree and 1.2 mW of
+The workload (the bench's full-rate test at the typical corner) took 73.9 mW
+in run r19: 46.6 mW in the SRAMs, 5.6 mW in the clock tree and 1.2 mW of
 leakage. The analysis takes each SRAM at 3 mW on top of its Liberty view,
 24 mW for the eight. A real SRAM that draws more raises both the power and the
 drop, and the share left to the SoC's grid falls with it.
@@ -330,7 +320,7 @@ Scan replaces all flops but the six of the reset synchronizers with ASAP7's
 SDFH. The chains are stitched by the flow and each stays in one clock domain.
 They start and end near the pins on the south edge.
 
-.. list-table:: Scan chains of run r16 (``make check-scan`` on the hand-off netlist)
+.. list-table:: Scan chains of run r19 (``make check-scan`` on the hand-off netlist)
    :header-rows: 1
 
    * - chain
@@ -405,15 +395,12 @@ Known limits
 The block is signed off with nothing open: the sign-off's pending list is
 empty. These are the limits that the top should know:
 
-* Setup is met by +1.7 ps at the slow corner, and hold by +10.1 ps at the
-  fast one (run r16).
-* The 23 clock gates of ``clk`` sit on the root net of its tree and see 105 to
-  192 ps of clock slew at the typical corner (runs r9 and r11). Insertion and
-  skew at the registers are as given above. The sign-off judges the slew at
-  the 5,100 register clock pins, 57.7 ps at most (run r16), not at the gates.
-* The clock-tree arcs of the Liberty views are not the register arrivals
-  (Clocks, above); the top takes the insertion delay from the port-register means given
-  there.
+* Setup is met by +4.2 ps at the slow corner, and hold by +8.7 ps at
+  the fast one (run r19). The worst hold path is the input from
+  ``fill_tdata`` into the fill buffer's first entry, whose registers clock
+  latest among the port registers.
+* The clock-tree arcs of the views assume a sharp edge at the clock pin
+  (Clocks, above).
 * The SRAMs have a typical timing view only; paths through them are
   estimates at the slow and fast corners, with a wider derate in the
   constraints.
@@ -423,8 +410,8 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/iti_canceller/handoff/``, with a
 manifest of the size and SHA-256 checksum of each. ``make handoff-commit``
-copies the views that a top reads into ``handoff/`` in the repository. Each of
-them begins with a note that it is generated.
+copies the views that a top reads and the final netlist into ``handoff/`` in
+the repository. Each of them begins with a note that it is generated.
 
 .. list-table::
    :header-rows: 1
@@ -444,27 +431,24 @@ them begins with a note that it is generated.
    * - ``iti_canceller_func.sdc``, ``iti_canceller_shift.sdc``
      - each mode's constraints as the sign-off reads them, with the tree built
      - committed
-   * - ``iti_canceller.gds``
-     - layout, streamed with the platform's layer map, with the SRAMs as the
-       kit's black boxes
-     - built only
    * - ``iti_canceller.v``
      - final netlist without taps and fillers
+     - committed
+   * - ``iti_canceller.gds``
+     - layout, streamed with the platform's layer map, with the SRAMs as the
+       kit's black boxes, written without time stamps
      - built only
    * - ``iti_canceller_slow.spef``, ``iti_canceller_fast.spef``
-     - parasitics of the routed block. The platform's extraction rules hold
-       one process corner, so both files carry the same extraction.
+     - parasitics of the routed block, with a fixed date line. The platform's
+       extraction rules hold one process corner, so both files carry the
+       same extraction.
      - built only
 
-The committed views are those of run r14's build, which run r16's sign-off
-judged equal to its own. The files that are built only are too large to
-commit (the netlist 8.2 MB, the GDS and each SPEF over 110 MB) and are
-identified by the manifest entries of run r16's build, the release build,
-below. Runs r14 and r16 built the same netlist and views; their GDS files
-differ only in the time stamps of their records, and their SPEF files only
-in the date line. The GDS and SPEF files carry the time they were written, so
-their checksums change with every build while their sizes and contents stay
-(runs r9 and r10, r14 and r16).
+The committed views and netlist are those of run r18's build, which run
+r19's sign-off judged equal to its own. The GDS and the SPEF files are too
+large to commit (each over 110 MB). Two builds of one commit give the same
+bytes, so a rebuild can be checked against the manifest of run r19's build,
+the release build, below. Runs r18 and r19 built every file of the manifest with the same checksum, the GDS and both SPEF files included.
 
 .. list-table::
    :header-rows: 1
@@ -476,26 +460,26 @@ their checksums change with every build while their sizes and contents stay
      - 56,361
      - ``49e788a3d25e9d6dbf27ac056b46aa5c39d245ee0bc56090ca6e9fd674529f1f``
    * - ``iti_canceller_slow.lib``
-     - 224,426
-     - ``5366f04511d9ef4c4b9dc8cec31ce2a362a70b3c1d001ed1b4d01b818dc4a5ae``
+     - 224,535
+     - ``e5b9bb94d5ff8825b33ce1cadba911e557b5b84370159230fab63e646236fc9b``
    * - ``iti_canceller_fast.lib``
      - 224,151
-     - ``4e99804d8cf40b9944abf48484d22bf376f428d1367eb4966b43e5057ed25207``
+     - ``eee9a090e12a4fcbec9e4007284a25c0de4210cc304a6af3bf113f4bb69c9643``
    * - ``iti_canceller_func.sdc``
-     - 168,490
-     - ``c6e927ae54687b5515da893dad37b8b7d59cff020989a0593be61814d7249488``
+     - 168,683
+     - ``1e165c0b1804a8b5bec3808acfc06cadcb4725f64e2aca428116448dafe4622b``
    * - ``iti_canceller_shift.sdc``
-     - 171,373
-     - ``ea63a6e0b40ac1dff9c8c34ece6169ea0bc53d18b8aafd8c0401c956eafed73d``
+     - 166,029
+     - ``b4068b47d55de8658235b200ad9f17bd9646ab79c91d62fbe52dc40feccb454b``
    * - ``iti_canceller.v``
-     - 8,201,687
-     - ``c562bcad68a159a4592bf643a1b9f2ffa324f3509bfb60ee8a14b90c8c067a88``
+     - 8,081,005
+     - ``1391de64fde17f55cb2e288feab3e300924b747e474aa44d5e7d1734a1c9e584``
    * - ``iti_canceller.gds``
-     - 112,030,374
-     - ``f51154b6cfdbe54b9dd154728332b39ed9020020ed6be92df8bdb0142c6c8355``
+     - 111,058,438
+     - ``60c57dc715e0ad7246565df88685924908e5b12439d6b64275620354cab636d6``
    * - ``iti_canceller_slow.spef``
-     - 115,868,803
-     - ``8c108c4f180d1340f52b8557d062a4e18dad786b33dd0a0d9bb77b801ddfedfa``
+     - 114,224,908
+     - ``ba7e2146d6d50caf09f71afa1548de72fbe78506b70de359b6e24d5d192caa5c``
    * - ``iti_canceller_fast.spef``
-     - 115,868,803
-     - ``7f714f4acb6275fe66abc5fc1d3c11444127667e6e9afb6e16ffa39c802f36af``
+     - 114,224,908
+     - ``ba7e2146d6d50caf09f71afa1548de72fbe78506b70de359b6e24d5d192caa5c``

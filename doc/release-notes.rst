@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``5f77ba9``, with the RTL of release 1.0 (``22ad4b9``).
+Run r19, a clean ``make signoff THREADS=12`` of that commit in an empty build
+folder, ended in SIGNOFF PASS with its figures recorded in
+``runs/signoff.csv``, and ``signoff run --release`` on its build passed as
+well. Nothing is open in ``signoff/pending``. It changes the tree above the
+clock gates, the ECO's hold margin and the hand-off, and adds three checks of
+the project's own.
+
+What changed
+~~~~~~~~~~~~
+
+* Clock gates: the tree step no longer hangs the gates on the root net. The
+  tree builder's tree above the gates is taken out, and each group of gates
+  within 20 um gets a BUFx16f driver of its own, fed from the root net.
+  ``make check-gate-slew`` judges every clock-gate clock pin at the typical
+  corner and lists the slow and fast corners.
+* ECO: the hold margin is 15 ps, as in the earlier repairs, since the
+  sign-off read input hold 5.4 ps lower than the flow (run r17).
+* Views: ``make check-views`` now compares the clock-tree arcs with the
+  arrivals on the final database. The arcs were right in release 1.0; the
+  notes had compared them with a probe that measures something else, and now
+  say what the arcs are.
+* Hand-off: the GDS is written without time stamps and the SPEF with a fixed
+  date, so two builds of one commit give equal files, and the final netlist
+  is committed under ``handoff/`` beside the views.
+* Flow: every stage reruns when its own recipe changes.
+* ``make buffer-account`` accounts for the buffers and inverters by the step
+  that added them.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run r16)
+     - release 1.1 (run r19)
+   * - setup, functional, slow corner
+     - +1.7 ps
+     - +4.2 ps
+   * - hold, slow / typical / fast
+     - +36.8 / +22.9 / +10.1 ps
+     - +25.6 / +20.4 / +8.7 ps
+   * - ``clk`` tree on the final database, slow
+     - 287.0 ps insertion, 51.3 ps skew
+     - 274.7 ps, 46.4 ps
+   * - ``clk`` tree on the final database, fast
+     - 202.9 ps, 44.2 ps
+     - 192.4 ps, 43.8 ps
+   * - ``clk`` tree at the tree stage, slow / fast
+     - 280.4 / 39.9 ps, 194.0 / 35.0 ps
+     - 273.2 / 35.9 ps, 189.6 / 36.3 ps
+   * - clock-gate clock slew, typical
+     - 105 to 192 ps (runs r9 and r11)
+     - 10.5 to 30.6 ps
+   * - register clock slew, typical
+     - 57.7 ps
+     - 57.6 ps
+   * - clock latency, skew and port skew at sign-off
+     - 245.6, 43.9 and 28.0 ps
+     - 237.3, 42.2 and 26.7 ps
+   * - views' ``clk`` arcs, slow, min / max rise
+     - 182.7 / 250.5 ps, not compared
+     - 180.8 / 238.0 ps, equal to the arrivals within 0.1 ps
+   * - workload power, of it the clock tree
+     - 74.4 mW, 6.1 mW
+     - 73.9 mW, 5.6 mW
+   * - placed cells, of them buffers and inverters
+     - 70,333, 23,119
+     - 68,803, 21,589
+   * - utilization, wire
+     - 61.1%, 597,365 um
+     - 60.7%, 591,968 um
+   * - GDS and SPEF of two builds
+     - differ in time stamps
+     - equal byte for byte (runs r18 and r19)
+
+Setup moved from +1.7 ps to +4.2 ps. Release 1.0's worst path, from
+``init_tap`` to ``v1_square``, has +16.3 ps now, because the ``init_tap``
+registers hang below a clock gate whose registers now clock about 12 ps
+earlier (tree stage, typical corner, ``runs/r17/``), which launches the path
+earlier. The worst paths now run from the aligner to the queue: the ECO
+found -16.9 ps there, swapped five cells to a faster threshold voltage to
+reach its 5 ps margin, and its 360 hold buffers then cost 0.9 ps (runs r17
+and r18). Hold at the fast corner came first to +4.6 ps, on the input from
+``fill_tdata`` (run r17), and with the ECO's margin at 15 ps to
++8.7 ps, 1.4 ps under release 1.0's. That input into the fill buffer's
+first entry, whose registers clock latest among the port registers, is now
+the worst hold path.
+
 Release 1.0
 -----------
 

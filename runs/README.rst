@@ -134,6 +134,25 @@ that made them.
      - 187 minutes. SIGNOFF PASS with ``--record`` (29 passed), and every
        own check passed. Equal to run r14 in every figure, view and
        netlist. Release 1.0.
+   * - r17
+     - ``2571d72``, checks of ``532c1f0``
+     - ``make handoff THREADS=12`` from an empty build folder, then
+       ``signoff run`` (``runs/r17.rst``)
+     - Clock gates on drivers of their own: gate clock slew 10.5 to 30.7 ps
+       at the typical corner, against 105 to 192 ps. SIGNOFF PASS, but hold
+       +4.6 ps at the fast corner on an input path, under the +5 ps aim.
+       The ECO's hold margin went to 15 ps.
+   * - r18
+     - ``60f441c``
+     - ECO, finish and views on run r17's routed database, then
+       ``signoff run`` (``runs/r18.rst``)
+     - SIGNOFF PASS, hold +8.7 ps at the fast corner, setup +4.2 ps. Its
+       views and netlist are committed in ``5f77ba9``.
+   * - r19
+     - ``5f77ba9``
+     - release: ``make signoff THREADS=12`` from a clean checkout with an
+       empty build folder (``runs/r19.rst``)
+     - 62 minutes. SIGNOFF PASS with ``--record`` (29 passed) and with ``--release``, and every own check passed. Equal to run r18 in 93 of 94 sign-off figures, every view, the netlist, the GDS and the SPEF. Release 1.1.
 
 Figures
 -------
@@ -270,3 +289,27 @@ report was not kept.
      - 0
      - 0
      - 70,333 placed, 61.1%
+   * - r17
+     - sign-off
+     - 5.1 / 0.0
+     - 24.8 / 4.6
+     - -
+     - 0
+     - 0
+     - 68,477 placed, 60.7%
+   * - r18
+     - sign-off
+     - 4.2 / 0.0
+     - 25.6 / 8.7
+     - 274.7 / 46.4, 192.4 / 43.8
+     - 0
+     - 0
+     - 68,803 placed, 60.7%
+   * - r19
+     - sign-off (release)
+     - 4.2 / 0.0
+     - 25.6 / 8.7
+     - 274.7 / 46.4, 192.4 / 43.8
+     - 0
+     - 0
+     - 68,803 placed, 60.7%

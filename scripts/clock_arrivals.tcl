@@ -1,7 +1,7 @@
 # Lists the clock arrivals at the register and SRAM clock pins of one clock on a database at one corner,
-# without the derates of the slack analysis: the latest pins, the earliest, and the mean. It is a probe
-# for the integration notes, which compare the register arrivals with the clock-tree arcs of the Liberty
-# views; make check-clock-tree judges insertion and skew.
+# without the derates of the slack analysis: the latest pins, the earliest, and the mean. The arrivals are
+# those of the max analysis, with the constraints' driving cell on the clock port, so they run later than
+# the views' clock-tree arcs, which make check-views judges; make check-clock-tree judges insertion and skew.
 # Use: CLK=<clk|ctl_clk> CORNER=<slow|fast> ODB=<database> SDC=constraints/func.sdc
 #      openroad -no_init -exit scripts/clock_arrivals.tcl
 source [file join [file dirname [info script]] load_corner.tcl]

@@ -62,10 +62,11 @@ there.
      - 262.9 / 32.1
 
 The drivers give each gate a short net from a strong cell, and the root net
-now carries four loads (54.7 ps at the farthest, estimated). The gates'
-clock arrives 4 to 14 ps earlier than on the crowded root net, so the gated
-trees gain rather than lose, and the tree's insertion and the leaf balance
-come out slightly below release 1.0's. ``ctl_clk`` reads 239.2 / 32.9 ps at
+now carries four loads (54.7 ps at the farthest, estimated). Against the
+crowded root net, the gates' clock arrives up to 14.3 ps earlier, and at
+most 3.9 ps later (the fill buffer's two gates, nearest the root), so the
+gated trees gain rather than lose, and the tree's insertion and the leaf
+balance come out slightly below release 1.0's. ``ctl_clk`` reads 239.2 / 32.9 ps at
 the slow corner, against 241.3 / 35.0 ps before (``runs/r17/cts_clocks.rpt``,
 with the tree stage's slack in ``runs/r17/cts_timing.rpt``).
 

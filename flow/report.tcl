@@ -93,6 +93,11 @@ proc cell_units {block} {
   # CONNECTIONS
   # Signal pins only, so that no cell is reached through a clock pin. A net that feeds clock pins or the
   # buffers of the clock tree is a clock net.
+  # The write data into the SRAMs comes from the fill's skid buffer, so an SRAM's wd_in pins vote for the
+  # fill and not for the SRAM's own unit.
+  set unit(sram_write) fill
+  set cell(sram_write) 0
+  set buffer(sram_write) 0
   set clock_drivers {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -102,6 +107,10 @@ proc cell_units {block} {
     foreach iterm [$net getITerms] {
       set id [[$iterm getInst] getId]
       if {![info exists cell($id)]} continue
+      if {!$cell($id) && [string match wd_in* [[$iterm getMTerm] getName]]} {
+        lappend sinks sram_write
+        continue
+      }
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
         incr clock_pins
       } elseif {[$iterm isOutputSignal]} {
@@ -200,6 +209,7 @@ proc cell_units {block} {
     lappend names [[odb::dbInst_getInst $block $id] getName]
   }
   puts "Cells that reach no unit: [llength $unreached] $names"
+  unset unit(sram_write)
   return [array get unit]
 }
 

@@ -10,9 +10,11 @@ CTS_ODB ?= $(DESIGN_DIR)/cts.odb
 ROUTED_ODB ?= $(DESIGN_DIR)/route.odb
 FINAL_ODB ?= $(DESIGN_DIR)/final.odb
 
-.PHONY: checks check-clock-tree check-clock-tree-cts check-latency check-stage-slack check-fanout check-vt check-scan check-reset taps-study
+.PHONY: checks check-clock-tree check-clock-tree-cts check-latency check-stage-slack check-fanout check-vt check-scan check-reset \
+  check-read-path taps-study
 
-checks: check-clock-tree check-clock-tree-cts check-latency check-stage-slack check-fanout check-vt check-scan check-reset
+checks: check-clock-tree check-clock-tree-cts check-latency check-stage-slack check-fanout check-vt check-scan check-reset \
+  check-read-path
 
 # CLOCK TREE
 # One corner a session, because a session with both mixes their clock latencies
@@ -61,6 +63,11 @@ check-vt:
 	done; \
 	exit $$status
 
+# READ PATH
+check-read-path: ODB ?= $(PLACED_ODB)
+check-read-path:
+	ODB=$(ODB) REPORT=$(CHECKS_DIR)/read_path/report.txt $(CHECK_OPENROAD) scripts/check_read_path.tcl
+
 # SCAN SHIFT
 FINAL_NETLIST ?= $(DESIGN_DIR)/handoff/iti_canceller.v
 SCAN_REPORT ?= $(DESIGN_DIR)/reports/scan_chains.txt
@@ -88,10 +95,10 @@ FAULT_DIR := $(CHECKS_DIR)/fault
 FAULT_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(FAULT_DIR)
 
 .PHONY: checks-faults check-clock-tree-fault check-latency-fault check-stage-slack-fault check-fanout-fault \
-  check-vt-fault check-scan-fault check-reset-fault
+  check-vt-fault check-scan-fault check-reset-fault check-read-path-fault
 
 checks-faults: check-clock-tree-fault check-latency-fault check-stage-slack-fault check-fanout-fault check-vt-fault \
-  check-scan-fault check-reset-fault
+  check-scan-fault check-reset-fault check-read-path-fault
 
 # Buffers ahead of the latest clk leaf in a copy of the CTS database open the skew at both corners
 check-clock-tree-fault:
@@ -150,3 +157,12 @@ check-reset-fault:
 	  > $(FAULT_DIR)/reset/check.log 2>&1
 	grep -m 1 "axil_bvalid is unknown" $(FAULT_DIR)/reset/check.log
 	@echo "check-reset failed on the missing reset value, as it must"
+
+# A low_part flop moves into the column east of bank 7 in a copy of the placed database
+check-read-path-fault:
+	ODB=$(PLACED_ODB) FAULT_ODB=$(FAULT_DIR)/read_path/place.odb $(CHECK_OPENROAD) scripts/fault_read_path.tcl
+	! $(FAULT_MAKE) check-read-path ODB=$(FAULT_DIR)/read_path/place.odb > $(FAULT_DIR)/read_path/check.log 2>&1
+	grep -E "^FAIL east: [0-9]+ read-path cells east of " $(FAULT_DIR)/read_path/check.log
+	awk '$$1 == "low_part" && $$6 > 0 {print; found = 1} END {exit !found}' $(FAULT_DIR)/read_path/check.log
+	grep -x "check_read_path: FAIL.*" $(FAULT_DIR)/read_path/check.log
+	@echo "check-read-path failed on the read-data register east of bank 7, as it must"

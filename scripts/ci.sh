@@ -33,6 +33,8 @@ step reset-x make check-reset
 step flow make place THREADS=8
 step floorplan make check-floorplan
 step floorplan-fault make check-floorplan-fault
+step read-path make check-read-path
+step read-path-fault make check-read-path-fault
 step latency make check-latency
 step early signoff run signoff/iti_canceller.toml -j 8 --early build/iti_canceller/place.odb --out build/signoff/ci_early
 

@@ -34,13 +34,94 @@ foreach inst [$block getInsts] {
 global_connect
 puts "Reset synchronizer flops kept plain: [lsort $synchronizer_flops]"
 
-# HIGH-FANOUT NETS
-# Gain-based buffer trees are built before placement, because the repair inside timing-driven placement
-# strings the loads of scan_en and the resets on one chain of buffers
-repair_design -pre_placement -buffer_gain 4.0
+# SYNTHESIS BUFFERS
+# The synthesis buffers go, and the repair after placement buffers by the placed wires instead. The
+# resizer inside timing-driven placement only weighs the nets here: with its changes kept, it took every
+# buffer out and built gain-based trees of its own, 10,037 buffers and inverters (4.2 mW) in run r18,
+# after 6,875 more from a gain-based repair before placement that it threw away again.
+remove_buffers
+
+# ANCHORS
+# The SRAM pins stand in the top half of the row, and the only rows at their height outside the
+# channels lie east of bank 7. Left free, the pair selects of the read data and the drivers of the write
+# data go there after the pins, and the read-data registers, the word selects and the fill buffer follow
+# them (runs r9 to r19). Each pair select is held at the foot of its channel and each write-data driver
+# below the middle of the row during global placement, and is released for legalization.
+proc anchor_cells {insts box} {
+  set block [ord::get_db_block]
+  set site [lindex [[lindex [$block getRows] 0] getSite] 0]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set core [$block getCoreArea]
+  lassign $box x_min y_min x_max y_max
+  set y [expr {[$core yMin] + (($y_max - [$core yMin]) / $row_height - 1) * $row_height}]
+  set x $x_min
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $x_max} {
+      set x $x_min
+      set y [expr {$y - $row_height}]
+      if {$y < $y_min} {
+        error "anchor box [list $box] too small for [llength $insts] cells"
+      }
+    }
+    set x [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + 2 * $width}]
+  }
+  return $insts
+}
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    regexp {\[([0-9]+)\\?\]} [$inst getName] -> bank
+    dict set banks $bank $inst
+  }
+}
+set anchored {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set west [[dict get $banks $pair] getBBox]
+  set east [[dict get $banks [expr {$pair + 4}]] getBBox]
+  set selects {}
+  foreach bank [list $pair [expr {$pair + 4}]] {
+    foreach iterm [[dict get $banks $bank] getITerms] {
+      if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      foreach sink [[$iterm getNet] getITerms] {
+        set inst [$sink getInst]
+        if {![[$inst getMaster] isBlock] && [lsearch -exact $selects $inst] < 0} {
+          lappend selects $inst
+        }
+      }
+    }
+  }
+  set middle [expr {([$west xMax] + [$east xMin]) / 2}]
+  set foot [expr {[$west yMin] - round(2.5 * $dbu)}]
+  lappend anchored {*}[anchor_cells $selects [list [expr {$middle - 14 * $dbu}] [expr {$foot - 12 * $dbu}] \
+    [expr {$middle + 14 * $dbu}] $foot]]
+}
+
+set writers {}
+foreach iterm [[dict get $banks 0] getITerms] {
+  if {![string match wd_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [lsearch -exact $writers [$driver getInst]] < 0} {
+      lappend writers [$driver getInst]
+    }
+  }
+}
+set row_middle [expr {([[[dict get $banks 1] getBBox] xMax] + [[[dict get $banks 2] getBBox] xMin]) / 2}]
+set foot [expr {[[[dict get $banks 1] getBBox] yMin] - round(2.5 * $dbu)}]
+lappend anchored {*}[anchor_cells $writers [list [expr {$row_middle - 10 * $dbu}] [expr {$foot - 12 * $dbu}] \
+  [expr {$row_middle + 10 * $dbu}] $foot]]
+puts "Cells anchored: [llength $anchored]"
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 # Each flop's clock is traced back through clock gates and buffers to its port
@@ -215,9 +296,20 @@ optimize_mirroring
 check_placement -verbose
 
 # TIMING REPAIR
-# Setup is repaired at the slow corner; hold waits for the clock tree
+# Setup is repaired at the slow corner, and hold waits for the clock tree. The read path's registers take 35 ps of extra setup uncertainty while the repair runs, so that the read
+# stage, the alignment and the mapping into the queue each keep 30 ps at placement. The stage from the
+# LLR register through a mapper to a queue entry was the worst in run r19 (-16.9 ps before the ECO).
 estimate_parasitics -placement
+set read_clock_pins {}
+foreach inst [get_cells -hierarchical *] {
+  if {[regexp {^u_llr_path\.(u_queue\.g_(place|slot).*\.entry_(sym|var)|u_aligner\.llr|u_buffer\.g_word_group.*\.(low|high)_part)} \
+         [get_full_name $inst]]} {
+    lappend read_clock_pins [get_pins -of_objects $inst -filter "lib_pin_name==CLK"]
+  }
+}
+set_clock_uncertainty -setup 65 $read_clock_pins
 repair_timing -setup -repair_tns 100
+unset_clock_uncertainty -setup $read_clock_pins
 legalize
 check_placement -verbose
 

@@ -309,7 +309,70 @@ proc leaf_means {} {
   return $means
 }
 
-set target [tcl::mathfunc::max {*}[dict values [leaf_means]]]
+set means [leaf_means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+
+# A whole early branch gets one copy of its driver at its top instead of one on each of its leaves. In run
+# r20 the ungated register tree came 30 ps or more before the accumulator's gated tree on 200 of 329 leaf
+# nets, and a copy on each leaf cost 288 BUFx12f and 16f cells and 3.6 mW of workload power. A branch is
+# taken only where the copy, which adds about its driver's own delay, stays within 5 ps of the target.
+set latest {}
+set parent {}
+dict for {net mean} $means {
+  set name $net
+  while {1} {
+    if {![dict exists $latest $name] || [dict get $latest $name] < $mean} {
+      dict set latest $name $mean
+    }
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set input [$driver findITerm [expr {[is_buffer $driver] ? "A" : "CLK"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} break
+    set above [[$input getNet] getName]
+    dict set parent $name $above
+    set name $above
+  }
+}
+proc branch_depth {net} {
+  global parent
+  set depth 0
+  while {[dict exists $parent $net]} {
+    set net [dict get $parent $net]
+    incr depth
+  }
+  return $depth
+}
+set order [lsort -command {apply {{a b} {expr {[branch_depth $a] - [branch_depth $b]}}}} [dict keys $latest]]
+set delayed_branches {}
+foreach net $order {
+  set above $net
+  set covered 0
+  while {[dict exists $parent $above]} {
+    set above [dict get $parent $above]
+    if {[dict exists $delayed_branches $above]} {
+      set covered 1
+      break
+    }
+  }
+  set mean [dict get $latest $net]
+  if {$covered || $mean > $target - 30} continue
+  set driver [[[$block findNet $net] getFirstOutput] getInst]
+  if {[is_buffer $driver]} {
+    set master [[$driver getMaster] getName]
+    set step [expr {[pin_latency [get_pins [[$driver findITerm Y] getName]] slow] \
+      - [pin_latency [get_pins [[$driver findITerm A] getName]] slow]}]
+  } else {
+    set master BUFx12f_ASAP7_75t_SL
+    set step 30.0
+  }
+  if {$mean + $step > $target + 5} continue
+  lassign [$driver getLocation] x y
+  insert_buffer -net $net -buffer_cell $master \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbal_branch_[dict size $delayed_branches]
+  dict set delayed_branches $net 1
+}
+puts "Branch balance: [dict size $delayed_branches] early branches delayed"
+estimate_parasitics -placement
+
 for {set round 0} {$round < 4} {incr round} {
   set means [leaf_means]
   set delayed 0
@@ -414,6 +477,149 @@ foreach net [dict keys $early_nets] {
 }
 puts "Port registers: [dict size $early_nets] leaf nets delayed by a copy of their driver"
 
+# SCAN ORDER
+# A stitch between two leaf nets sees the derates on the unshared part of their clock paths, up to 25 ps
+# at the fast corner, and four in five of them missed the hold repair's 15 ps margin on trial l's tree
+# (run r20). A stitch within a leaf has only SDFHx1's own margin, and one in six missed. Each chain
+# therefore visits the flops of one leaf net at a time, the leaf nets in the order of their flops' mean
+# place on the placement's chain and each leaf's flops in that order too, so the stitches stay short.
+# Each chain keeps its flops, its ports and its clock.
+proc scan_next {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port $bterm $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst $iterm]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach load [scan_next [$output getNet]] {
+            lappend found [lreplace $load 2 2 $iterm]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set loads [scan_next $net]
+    if {[llength $loads] != 1} {
+      error "scan chain $chain forks or breaks after [llength $flops] flops"
+    }
+    lassign [lindex $loads 0] kind object entry
+    if {$kind eq "port"} {
+      set driver [[$object getNet] getFirstOutput]
+      if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        return [list $flops [[$driver getInst] findITerm A]]
+      }
+      return [list $flops $object]
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+}
+
+set order [open $design_dir/reports/scan_chains_cts.txt w]
+set cross_before 0
+set cross_after 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  lassign [trace_chain $chain] flops tail
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set leaves {}
+  set index 0
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+    incr index
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  set reordered {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    foreach member [lindex $entry 1] {
+      lappend reordered [lindex $member 1]
+    }
+  }
+  foreach flops_list [list $flops $reordered] counter {cross_before cross_after} {
+    set previous ""
+    foreach flop $flops_list {
+      set leaf [[$flop findITerm CLK] getNet]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr $counter
+      }
+      set previous $leaf
+    }
+  }
+
+  # Each SI moves to its new predecessor's QN net, the first to the chain's head and the scan_out port's
+  # buffer to the last flop. A buffer left driving nothing goes.
+  set idle {}
+  set net $head
+  foreach flop $reordered {
+    set si [$flop findITerm SI]
+    set old [$si getNet]
+    if {$old ne $net} {
+      $si disconnect
+      $si connect $net
+      lappend idle [$old getName]
+    }
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  set old [$tail getNet]
+  if {$old ne $net} {
+    $tail disconnect
+    $tail connect $net
+    lappend idle [$old getName]
+  }
+  while {[llength $idle]} {
+    set old [$block findNet [lindex $idle 0]]
+    set idle [lrange $idle 1 end]
+    if {$old eq "NULL" || [llength [$old getBTerms]] || [llength [$old getITerms]] != 1} continue
+    set output [lindex [$old getITerms] 0]
+    set driver [$output getInst]
+    if {![$output isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    if {$input ne "NULL"} {
+      lappend idle [$input getName]
+    }
+  }
+
+  # The chain is traced again and must give the new order
+  lassign [trace_chain $chain] traced
+  if {$traced ne $reordered} {
+    error "scan chain $chain does not follow its new order after the stitches moved"
+  }
+  foreach flop $reordered {
+    puts $order "$chain [string map {\\ {}} [$flop getName]]"
+  }
+}
+close $order
+puts "Scan order: stitches between leaf nets $cross_before before, $cross_after after"
+
 # TIMING REPAIR
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -421,7 +627,7 @@ estimate_parasitics -placement
 
 # The 15 ps of hold margin covers the move from estimated to extracted parasitics
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+repair_hold -hold_margin 15 -max_buffer_percent 40 -verbose
 legalize
 check_placement
 

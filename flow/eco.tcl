@@ -85,7 +85,7 @@ if {$setup_slack < 0} {
   # and -0.0 ps
   repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold -hold_margin $hold_margin -verbose
 puts "After the repair: [sta::max_slew_violation_count] pins over the slew limit"
 
 # Only new and resized cells are legalized, every other cell is locked in place meanwhile

@@ -86,7 +86,7 @@ puts "Global route: [sta::max_slew_violation_count] pins over the slew limit"
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+repair_hold -hold_margin 15 -max_buffer_percent 40 -verbose
 legalize
 check_placement
 # The incremental route keeps every untouched net where it was. Where it leaves overflow, which the first

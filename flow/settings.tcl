@@ -37,6 +37,17 @@ proc apply_design_settings {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# HOLD REPAIR
+# The dont-use list bars the platform's delay cells with the other weak cells, and the repair then builds
+# each hold delay from BUFx2 cells, up to several on one scan stitch. The RVT delay cells are allowed for
+# the hold repair alone.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}
+
 # CONSTRAINTS
 # Sessions of the flow read the functional SDC with scan_en free
 set scan_en_free 1

@@ -11,10 +11,10 @@ ROUTED_ODB ?= $(DESIGN_DIR)/route.odb
 FINAL_ODB ?= $(DESIGN_DIR)/final.odb
 
 .PHONY: checks check-clock-tree check-clock-tree-cts check-latency check-stage-slack check-fanout check-vt check-scan check-reset \
-  check-read-path taps-study
+  check-read-path check-scan-cts taps-study
 
 checks: check-clock-tree check-clock-tree-cts check-latency check-stage-slack check-fanout check-vt check-scan check-reset \
-  check-read-path
+  check-read-path check-scan-cts
 
 # CLOCK TREE
 # One corner a session, because a session with both mixes their clock latencies
@@ -69,11 +69,19 @@ check-read-path:
 	ODB=$(ODB) REPORT=$(CHECKS_DIR)/read_path/report.txt $(CHECK_OPENROAD) scripts/check_read_path.tcl
 
 # SCAN SHIFT
+# The tree stage orders each chain by leaf net and writes the order again, so the chains are shifted on
+# the tree stage's netlist as well as on the hand-off netlist
 FINAL_NETLIST ?= $(DESIGN_DIR)/handoff/iti_canceller.v
-SCAN_REPORT ?= $(DESIGN_DIR)/reports/scan_chains.txt
+SCAN_REPORT ?= $(DESIGN_DIR)/reports/scan_chains_cts.txt
 
 check-scan:
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(CHECKS_DIR)/scan $(SCAN_REPORT)
+
+check-scan-cts:
+	mkdir -p $(CHECKS_DIR)/scan_cts
+	echo 'read_db $(CTS_ODB); write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $(CHECKS_DIR)/scan_cts/cts.v' \
+	  | $(CHECK_OPENROAD) > $(CHECKS_DIR)/scan_cts/netlist.log 2>&1
+	python3 scripts/scan_shift.py $(CHECKS_DIR)/scan_cts/cts.v $(CHECKS_DIR)/scan_cts $(SCAN_REPORT)
 
 # FOUR-STATE RESET
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -144,7 +152,7 @@ check-vt-fault:
 
 # Two flops of chain 3 trade places in a netlist written from a copy of the placed database
 check-scan-fault:
-	ODB=$(PLACED_ODB) SCAN_REPORT=$(SCAN_REPORT) FAULT_NETLIST=$(FAULT_DIR)/scan/iti_canceller.v \
+	ODB=$(CTS_ODB) SCAN_REPORT=$(SCAN_REPORT) FAULT_NETLIST=$(FAULT_DIR)/scan/iti_canceller.v \
 	  $(CHECK_OPENROAD) scripts/fault_scan.tcl
 	! $(FAULT_MAKE) check-scan FINAL_NETLIST=$(FAULT_DIR)/scan/iti_canceller.v > $(FAULT_DIR)/scan/check.log 2>&1
 	grep -x "chain 3: netlist and scan report differ from position 10" $(FAULT_DIR)/scan/check.log

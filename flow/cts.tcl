@@ -289,9 +289,10 @@ estimate_parasitics -placement
 # The tree builder leaves the leaves of dense regions behind the rest: at the first tree, the 1,000
 # product registers of the estimate stage in the west half came 40 to 50 ps after the other registers,
 # because their tree nets drive up to 18 leaf buffers each. Every leaf net whose mean sink arrival at the
-# slow corner lies more than 30 ps before the latest gets a copy of its driver in front of its sinks, until
-# none does. A copy adds 20 to 35 ps, and the target stays that of the tree as built, so that a leaf that
-# overshoots cannot raise it. A BUFx4 there was too weak for a leaf of 20 sinks and added up to 80 ps.
+# slow corner lies more than 30 ps before the latest is delayed, round by round, until none is. The target
+# stays that of the tree as built, so that a leaf that overshoots cannot raise it. A BUFx4 in front of a
+# leaf's sinks was too weak for 20 of them and added up to 80 ps (run r5), so the delay stands in front of
+# the leaf's driver.
 proc leaf_means {} {
   set sinks {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -312,10 +313,25 @@ proc leaf_means {} {
 set means [leaf_means]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 
-# A whole early branch gets one copy of its driver at its top instead of one on each of its leaves. In run
+# Each early leaf or branch gets a BUFx2 in front of its driver, which then drives its net as before. A copy
+# of the driver in front of the sinks, as in release 1.1, doubles the drive on the net: in run r22 the 100
+# copies took 1.6 mW of workload power. A gate's own net still takes a BUFx12f in front of its sinks.
+proc delay_driver {net name} {
+  global block dbu
+  set driver [[[$block findNet $net] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  if {[is_buffer $driver]} {
+    insert_buffer -load_pins [list [[$driver findITerm A] getName]] -buffer_cell BUFx2_ASAP7_75t_SL \
+      -location $location -buffer_name $name -net_name ${name}_net
+  } else {
+    insert_buffer -net $net -buffer_cell BUFx12f_ASAP7_75t_SL -location $location -buffer_name $name
+  }
+}
+
+# A whole early branch is delayed once at its top, where the delay keeps it within 5 ps of the target. In run
 # r20 the ungated register tree came 30 ps or more before the accumulator's gated tree on 200 of 329 leaf
-# nets, and a copy on each leaf cost 288 BUFx12f and 16f cells and 3.6 mW of workload power. A branch is
-# taken only where the copy, which adds about its driver's own delay, stays within 5 ps of the target.
+# nets.
 set latest {}
 set parent {}
 dict for {net mean} $means {
@@ -354,35 +370,19 @@ foreach net $order {
     }
   }
   set mean [dict get $latest $net]
-  if {$covered || $mean > $target - 30} continue
-  set driver [[[$block findNet $net] getFirstOutput] getInst]
-  if {[is_buffer $driver]} {
-    set master [[$driver getMaster] getName]
-    set step [expr {[pin_latency [get_pins [[$driver findITerm Y] getName]] slow] \
-      - [pin_latency [get_pins [[$driver findITerm A] getName]] slow]}]
-  } else {
-    set master BUFx12f_ASAP7_75t_SL
-    set step 30.0
-  }
-  if {$mean + $step > $target + 5} continue
-  lassign [$driver getLocation] x y
-  insert_buffer -net $net -buffer_cell $master \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbal_branch_[dict size $delayed_branches]
+  if {$covered || $mean > $target - 30 || $mean + 20 > $target + 5} continue
+  delay_driver $net clkbal_branch_[dict size $delayed_branches]
   dict set delayed_branches $net 1
 }
 puts "Branch balance: [dict size $delayed_branches] early branches delayed"
 estimate_parasitics -placement
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set means [leaf_means]
   set delayed 0
   dict for {net mean} $means {
     if {$mean > $target - 30} continue
-    set driver [[[$block findNet $net] getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set master [expr {[is_buffer $driver] ? [[$driver getMaster] getName] : "BUFx12f_ASAP7_75t_SL"}]
-    insert_buffer -net $net -buffer_cell $master \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbal_${round}_$delayed
+    delay_driver $net clkbal_${round}_$delayed
     incr delayed
   }
   puts [format "Leaf balance round %d: %d of %d leaf nets delayed, latest leaf mean %.1f ps, target %.1f ps" \
@@ -483,7 +483,7 @@ puts "Port registers: [dict size $early_nets] leaf nets delayed by a copy of the
 # (run r20). A stitch within a leaf has only SDFHx1's own margin, and one in six missed. Each chain
 # therefore visits the flops of one leaf net at a time, the leaf nets in the order of their flops' mean
 # place on the placement's chain and each leaf's flops in that order too, so the stitches stay short.
-# Each chain keeps its flops, its ports and its clock.
+# Each chain keeps its flops, its ports, its clock and its buffers.
 proc scan_next {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -569,43 +569,25 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
 
-  # Each SI moves to its new predecessor's QN net, the first to the chain's head and the scan_out port's
-  # buffer to the last flop. A buffer left driving nothing goes.
-  set idle {}
+  # Each flop's scan source is the net that fed its old successor's SI, its QN net or a buffer behind it,
+  # so that a flop keeps the buffer that held its scan load off its own output. Each SI then moves to its
+  # new predecessor's source, the first to the chain's head and the port's buffer to the last flop's source.
+  set sources {}
+  foreach flop $flops next [lrange $flops 1 end] {
+    dict set sources $flop [expr {$next eq "" ? [$tail getNet] : [[$next findITerm SI] getNet]}]
+  }
   set net $head
   foreach flop $reordered {
     set si [$flop findITerm SI]
-    set old [$si getNet]
-    if {$old ne $net} {
+    if {[$si getNet] ne $net} {
       $si disconnect
       $si connect $net
-      lappend idle [$old getName]
     }
-    set net [[$flop findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$flop getName]_scan"]
-      [$flop findITerm QN] connect $net
-    }
+    set net [dict get $sources $flop]
   }
-  set old [$tail getNet]
-  if {$old ne $net} {
+  if {[$tail getNet] ne $net} {
     $tail disconnect
     $tail connect $net
-    lappend idle [$old getName]
-  }
-  while {[llength $idle]} {
-    set old [$block findNet [lindex $idle 0]]
-    set idle [lrange $idle 1 end]
-    if {$old eq "NULL" || [llength [$old getBTerms]] || [llength [$old getITerms]] != 1} continue
-    set output [lindex [$old getITerms] 0]
-    set driver [$output getInst]
-    if {![$output isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} continue
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-    if {$input ne "NULL"} {
-      lappend idle [$input getName]
-    }
   }
 
   # The chain is traced again and must give the new order

@@ -85,7 +85,9 @@ if {$setup_slack < 0} {
   # and -0.0 ps
   repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }
-repair_hold -hold_margin $hold_margin -verbose
+# Hold is repaired with buffers, not with the delay cells of the earlier stages: placed between locked
+# cells, 252 HB4xp67 left 137 routing violations beside them that the router could not clear (run r22).
+repair_timing -hold -hold_margin $hold_margin -verbose
 puts "After the repair: [sta::max_slew_violation_count] pins over the slew limit"
 
 # Only new and resized cells are legalized, every other cell is locked in place meanwhile

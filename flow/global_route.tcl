@@ -84,9 +84,12 @@ puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps"
 # repair, where only sizing is cheap
 puts "Global route: [sta::max_slew_violation_count] pins over the slew limit"
 global_route -start_incremental
+# Setup is repaired with 5 ps of margin, and again after the hold repair, whose resizing took the worst
+# path from +0.1 to -13.3 ps in run r22. The routed extraction took another 5 ps off before the ECO there.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_hold -hold_margin 15 -max_buffer_percent 40 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 legalize
 check_placement
 # The incremental route keeps every untouched net where it was. Where it leaves overflow, which the first

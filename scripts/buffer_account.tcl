@@ -150,6 +150,7 @@ set rules {
     {^clkbuf_port_ {clock tree: clock port buffers}}
     {^clkgate_ {clock tree: clock gate drivers}}
     {^clkbal_[0-9]+_[0-9]+$ {clock tree: leaf balance}}
+    {^clkbal_branch_[0-9]+$ {clock tree: branch balance}}
     {^clkdly_ctl_clk_[0-9]+$ {clock tree: ctl_clk root delay}}
     {^clkdly_port_[0-9]+$ {clock tree: port register delay}}
     {^(clkbuf_|clkload|delaybuf_) {clock tree: tree builder}}

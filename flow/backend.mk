@@ -24,12 +24,15 @@ global_route: cts
 route: global_route
 	$(call stage,route,route.odb,$(ROUTE_INPUTS),openroad -version,$(OPENROAD) flow/route.tcl)
 
-# Three rounds of the ECO (flow/eco.tcl); the recipe is among the stage's inputs
+# Five rounds of the ECO (flow/eco.tcl), each on the extraction of the one before; a round with nothing to
+# repair passes its input on. The recipe is among the stage's inputs.
 eco: route
 	$(call stage,eco,eco.odb,$(ECO_INPUTS),openroad -version,STAGE=route $(OPENROAD) flow/extract.tcl \
 	  && ECO_IN=route ECO_OUT=eco_1 $(OPENROAD) flow/eco.tcl && STAGE=eco_1 $(OPENROAD) flow/extract.tcl \
 	  && ECO_IN=eco_1 ECO_OUT=eco_2 $(OPENROAD) flow/eco.tcl && STAGE=eco_2 $(OPENROAD) flow/extract.tcl \
-	  && ECO_IN=eco_2 ECO_OUT=eco $(OPENROAD) flow/eco.tcl)
+	  && ECO_IN=eco_2 ECO_OUT=eco_3 $(OPENROAD) flow/eco.tcl && STAGE=eco_3 $(OPENROAD) flow/extract.tcl \
+	  && ECO_IN=eco_3 ECO_OUT=eco_4 $(OPENROAD) flow/eco.tcl && STAGE=eco_4 $(OPENROAD) flow/extract.tcl \
+	  && ECO_IN=eco_4 ECO_OUT=eco $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,finish,final.gds,$(FINISH_INPUTS),openroad -version; $(KLAYOUT_VERSION),$(OPENROAD) flow/finish.tcl && STAGE=final $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/final_report.tcl)

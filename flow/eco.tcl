@@ -39,9 +39,11 @@ puts [format "Before the ECO: worst setup slack %.1f ps, worst hold slack %.1f p
 # The ECO only acts on what the extracted timing shows, and keeps the 15 ps hold margin of the flow's
 # earlier repairs. The sign-off times one corner a session and reads input hold lower than this two-corner
 # session does: with 10 ps here, run r17's worst path, from fill_tdata[95], read +10.0 ps in the flow and
-# +4.6 ps at sign-off.
+# +4.6 ps at sign-off. Setup is judged against its own 5 ps margin too, because a round that passed on any
+# positive slack left the next extraction 4.1 ps under zero in run r22 and 1.9 ps in run r23.
 set hold_margin 15
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0} {
+set setup_margin 5
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_violations == 0} {
   puts "No violation, the routed database passes unchanged"
   write_db $design_dir/$eco_out.odb
   exit
@@ -79,11 +81,11 @@ if {$slew_violations > 0} {
   repair_design -slew_margin 10
   unset_dont_use $weak_buffers
 }
-if {$setup_slack < 0} {
+if {$setup_slack < $setup_margin} {
   # A 5 ps margin covers the move from a round's estimate of its resized cells to their extraction: in run
   # r13 the three rounds repaired to +0.3, +1.0 and +1.0 ps, and the extraction after each read -1.7, -3.9
   # and -0.0 ps
-  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }
 # Hold is repaired with buffers, not with the delay cells of the earlier stages: placed between locked
 # cells, 252 HB4xp67 left 137 routing violations beside them that the router could not clear (run r22).

@@ -89,7 +89,43 @@ if {$setup_slack < $setup_margin} {
 }
 # Hold is repaired with buffers, not with the delay cells of the earlier stages: placed between locked
 # cells, 252 HB4xp67 left 137 routing violations beside them that the router could not clear (run r22).
+# The sign-off counts the input delays from a register near the mean arrival of its one corner, and this
+# session from one near the slow corner's mean at both corners: in run r23 the sign-off read the input hold
+# from fill_tdata[21] 7.8 ps lower than this session, +7.3 ps. The registers behind the data inputs take
+# 5 ps of extra hold uncertainty while the hold repair runs, which brings that reading to about +12 ps.
+set input_clock_pins {}
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(smp_|fill_|axil_|scan_in)} [$bterm getName]] && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+set seen {}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen [$net getId]]} continue
+  dict set seen [$net getId] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      dict set input_clock_pins [[$inst findITerm CLK] getName] 1
+    } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+set input_clock_pins [get_pins [lmap name [dict keys $input_clock_pins] {string map {\\ {}} $name}]]
+puts "Registers behind the data inputs: [llength $input_clock_pins]"
+set_clock_uncertainty -hold 15 $input_clock_pins
 repair_timing -hold -hold_margin $hold_margin -verbose
+unset_clock_uncertainty -hold $input_clock_pins
 puts "After the repair: [sta::max_slew_violation_count] pins over the slew limit"
 
 # Only new and resized cells are legalized, every other cell is locked in place meanwhile

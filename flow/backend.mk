@@ -25,14 +25,21 @@ route: global_route
 	$(call stage,route,route.odb,$(ROUTE_INPUTS),openroad -version,$(OPENROAD) flow/route.tcl)
 
 # Five rounds of the ECO (flow/eco.tcl), each on the extraction of the one before; a round with nothing to
-# repair passes its input on. The recipe is among the stage's inputs.
+# repair passes its input on. The fifth round's result is extracted and logged too, and the stage keeps the
+# round with the best setup among those with hold over its margin and no slew violation, the last on a tie.
+# The recipe is among the stage's inputs.
 eco: route
-	$(call stage,eco,eco.odb,$(ECO_INPUTS),openroad -version,STAGE=route $(OPENROAD) flow/extract.tcl \
+	$(call stage,eco,eco.odb,$(ECO_INPUTS),openroad -version,rm -f $(DESIGN_DIR)/reports/eco_rounds.txt \
+	  && STAGE=route $(OPENROAD) flow/extract.tcl \
 	  && ECO_IN=route ECO_OUT=eco_1 $(OPENROAD) flow/eco.tcl && STAGE=eco_1 $(OPENROAD) flow/extract.tcl \
 	  && ECO_IN=eco_1 ECO_OUT=eco_2 $(OPENROAD) flow/eco.tcl && STAGE=eco_2 $(OPENROAD) flow/extract.tcl \
 	  && ECO_IN=eco_2 ECO_OUT=eco_3 $(OPENROAD) flow/eco.tcl && STAGE=eco_3 $(OPENROAD) flow/extract.tcl \
 	  && ECO_IN=eco_3 ECO_OUT=eco_4 $(OPENROAD) flow/eco.tcl && STAGE=eco_4 $(OPENROAD) flow/extract.tcl \
-	  && ECO_IN=eco_4 ECO_OUT=eco $(OPENROAD) flow/eco.tcl)
+	  && ECO_IN=eco_4 ECO_OUT=eco_5 $(OPENROAD) flow/eco.tcl && STAGE=eco_5 $(OPENROAD) flow/extract.tcl \
+	  && ECO_IN=eco_5 ECO_OUT=none $(OPENROAD) flow/eco.tcl \
+	  && best=$$(awk '$$1 != "route" && $$3 >= 15 && $$4 == 0 && (best == "" || $$2 >= slack) {best = $$1; slack = $$2} \
+	    END {print best}' $(DESIGN_DIR)/reports/eco_rounds.txt) && test -n "$$best" \
+	  && echo "ECO keeps $$best" && cp $(DESIGN_DIR)/$$best.odb $(DESIGN_DIR)/eco.odb)
 
 finish: eco
 	$(call stage,finish,final.gds,$(FINISH_INPUTS),openroad -version; $(KLAYOUT_VERSION),$(OPENROAD) flow/finish.tcl && STAGE=final $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/final_report.tcl)

@@ -36,6 +36,16 @@ set slew_violations [sta::max_slew_violation_count]
 puts [format "Before the ECO: worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over the slew limit" \
   $setup_slack $hold_slack $slew_violations]
 
+# Each database is logged with its extracted timing, so that the stage can keep the best of its rounds. A
+# round's pin swaps can swing the next extraction both ways: in run r25 the fourth round read +2.2 ps and
+# the fifth ended at -0.0 ps.
+set rounds [open $design_dir/reports/eco_rounds.txt a]
+puts $rounds [format "%s %.2f %.2f %d" $eco_in $setup_slack $hold_slack $slew_violations]
+close $rounds
+if {$eco_out eq "none"} {
+  exit
+}
+
 # The ECO only acts on what the extracted timing shows, and keeps the 15 ps hold margin of the flow's
 # earlier repairs. The sign-off times one corner a session and reads input hold lower than this two-corner
 # session does: with 10 ps here, run r17's worst path, from fill_tdata[95], read +10.0 ps in the flow and

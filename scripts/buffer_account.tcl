@@ -20,7 +20,7 @@ proc is_buffer {master} {
 # The account runs on the longest unbroken run of stage databases. A later database beyond a gap, or one
 # older than the stage before it, belongs to another run and stops the account. A minute of slack lets a
 # copied build folder pass, whose files carry the times of the copy.
-set stages {place cts global_route route eco_1 eco_2 eco_3 eco_4 eco final}
+set stages {place cts global_route route eco_1 eco_2 eco_3 eco_4 eco_5 final}
 set present {}
 set gap ""
 foreach stage $stages {
@@ -179,7 +179,7 @@ set rules {
     {^hold[0-9]*$ HOLD}
     {REPAIR {slew repair}}
   }
-  eco {
+  eco_5 {
     {^hold[0-9]*$ HOLD}
     {REPAIR {slew repair}}
   }
@@ -187,7 +187,7 @@ set rules {
 set rules [string map [list REPAIR $repair_names SETUP $setup_names] $rules]
 set step_names {synthesis synthesis place placement cts {clock tree} global_route {global route}
   route {detailed route} eco_1 {ECO round 1} eco_2 {ECO round 2} eco_3 {ECO round 3} eco_4 {ECO round 4}
-  eco {ECO round 5} final finish}
+  eco_5 {ECO round 5} final finish}
 
 set classified {}
 set unclassified {}

@@ -153,6 +153,44 @@ that made them.
      - release: ``make signoff THREADS=12`` from a clean checkout with an
        empty build folder (``runs/r19.rst``)
      - 62 minutes. SIGNOFF PASS with ``--record`` (29 passed) and with ``--release``, and every own check passed. Equal to run r18 in 93 of 94 sign-off figures, every view, the netlist, the GDS and the SPEF. Release 1.1.
+   * - r20
+     - ``5f77ba9`` with one setting changed a trial
+     - placement trials a to m, three of them through the tree stage and one
+       to global route (``runs/r20.rst``)
+     - The read path's cells follow the SRAM pins east of bank 7, and the
+       gain-based buffering before and inside timing-driven placement makes
+       most of the buffers. Pair selects and write-data drivers are held
+       during global placement, and the placement repair buffers on placed
+       wires alone: read path off the east column, mapping stage +35.0 ps,
+       10,835 buffers and inverters placed against 15,684.
+   * - r21
+     - ``a41dc3f``
+     - ``make signoff THREADS=12`` in the working folder, stopped in detailed
+       route (``runs/r22.rst``)
+     - Global route -2.8 ps after its repair, 14,864 buffers and inverters.
+       Stopped for the scan order of ``08a38bc``.
+   * - r22
+     - ``08a38bc``, ECO of ``9bbce9b``
+     - from the tree stage of run r21's placement to the sign-off
+       (``runs/r22.rst``)
+     - The ECO's delay cells between locked cells left 137 routing
+       violations; with buffers it routed clean. SIGNOFF FAIL on setup,
+       -4.1 ps, and on the committed views. 72.27 mW, of which the leaf
+       balance's driver copies 1.57 mW.
+   * - r23
+     - ``9bbce9b``
+     - from the tree stage of run r21's placement to the sign-off
+       (``runs/r23.rst``)
+     - Balance by a BUFx2 in front of each early driver: clock power 5.73 to
+       4.69 mW, workload 71.21 mW. Global route +3.2 ps. SIGNOFF FAIL on
+       setup, -1.9 ps after three ECO rounds, and on the committed views;
+       hold +7.3 ps on the input from ``fill_tdata``.
+   * - r24
+     - ``b0f414f``
+     - ECO on run r23's routed database, stopped in its third round
+       (``runs/r23.rst``)
+     - No result; replaced by run r25 with the input hold uncertainty of
+       ``0b34042``.
 
 Figures
 -------

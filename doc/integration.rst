@@ -6,12 +6,12 @@ copies are the same flat ASAP7 block, hardened once, and the top reads it
 through the views that ``make handoff`` writes. These notes give what the top
 must provide and what it can rely on.
 
-Figures name the run that made them. Release 1.1 is commit ``5f77ba9`` (RTL
-of ``22ad4b9``), signed off by run r19, a clean ``make signoff`` of that
+Figures name the run that made them. Release 1.2 is commit ``335debd`` (RTL
+of ``22ad4b9``), signed off by run r27, a clean ``make signoff`` of that
 commit: SIGNOFF PASS. Its views and final netlist are committed under
-``handoff/``; run r18 built them from run r17's routed database with the same
-flow, and run r19's sign-off judged them equal to its own. Release 1.0 is
-commit ``df33539`` (run r16).
+``handoff/``; run r26 built them with the same flow, and run r27's sign-off
+judged them equal to its own. Release 1.1 is commit ``5f77ba9`` (run r19) and
+release 1.0 commit ``df33539`` (run r16).
 
 Clocks
 ------
@@ -22,22 +22,23 @@ of the two aligned at the block's pins. The crossings between the two domains
 are timed inside the block as synchronous paths, with no skew between the two
 pins, so the top must not treat the clocks as asynchronous. Any skew that the
 top leaves between the two pins comes straight off the slack of the crossing
-paths. That slack is not reported apart. For hold, run r19 bounds it only by
-the worst hold slack of either clock, +8.7 ps at the fast corner. For
-setup, the worst slack of the block is +4.2 ps at the slow corner, so
+paths. That slack is not reported apart. For hold, run r27 bounds it only by
+the worst hold slack of either clock, +12.3 ps at the fast corner. For
+setup, the worst slack of the block is +2.2 ps at the slow corner, so
 little setup margin can be assumed. Until the crossings are reported apart,
 the top should give the two pins the same arrival within a few picoseconds.
 
 Both trees are built inside the block, each from a buffer beside its pin at
-the middle of the south edge. The clock gates of ``clk`` hang on four
-BUFx16f drivers of their own, one for each group of gates within 20 um, fed
-from the root net; the twelve gates of ``ctl_clk`` lie within 15 um of its
-root buffer and hang on its root net. Every clock-gate clock pin sees at
-most 30.6 ps of slew at the typical corner (``make check-gate-slew``,
-run r19). The ``ctl_clk`` tree is delayed at its root until its mean arrival
-matches that of ``clk`` at the slow corner after the tree.
+the middle of the south edge. The clock gates of each clock hang on BUFx16f
+drivers of their own, one for each group of gates within 20 um, fed from the
+root net: four groups of ``clk`` and two of ``ctl_clk`` in run r27. Every
+clock-gate clock pin sees at most 30.6 ps of slew at the typical corner
+(``make check-gate-slew``, run r26). Early branches and leaves of the
+``clk`` tree are delayed by a BUFx2 in front of their driver. The
+``ctl_clk`` tree is delayed at its root until its mean arrival matches that
+of ``clk`` at the slow corner after the tree.
 
-.. list-table:: Trees on the final database of run r19 (``make check-clock-tree``, SRAM clock pins counted, without derates)
+.. list-table:: Trees on the final database of run r26 (``make check-clock-tree``, SRAM clock pins counted, without derates)
    :header-rows: 1
 
    * - tree
@@ -47,23 +48,23 @@ matches that of ``clk`` at the slow corner after the tree.
      - target (ps)
    * - ``clk``
      - slow
-     - 274.7
-     - 46.4
+     - 273.5
+     - 44.5
      - 350 and 80
    * - ``clk``
      - fast
-     - 192.4
-     - 43.8
+     - 182.3
+     - 35.0
      - 350 and 80
    * - ``ctl_clk``
      - slow
-     - 234.3
-     - 39.2
+     - 258.9
+     - 29.8
      - none
    * - ``ctl_clk``
      - fast
-     - 147.7
-     - 17.8
+     - 170.8
+     - 13.6
      - none
 
 The Liberty view of each corner carries each tree on its clock pin as two
@@ -72,7 +73,7 @@ clock pin in the min analysis and ``max_clock_tree_path`` the latest in the
 max analysis, both with an ideal edge at the pin and without the
 constraints' derates. The clock gates' own pins are not among them. ``make
 check-views`` compares every arc with the arrivals on the final database
-and its parasitics, within 5 ps; in run r19 they agree to 0.1 ps:
+and its parasitics, within 5 ps; in run r26 they agree to 0.1 ps:
 
 .. list-table:: Clock-tree arcs of the committed views (ps, rise / fall)
    :header-rows: 1
@@ -83,20 +84,20 @@ and its parasitics, within 5 ps; in run r19 they agree to 0.1 ps:
      - max arc
    * - ``clk``
      - slow
-     - 180.8 / 190.4
-     - 238.0 / 252.4
+     - 181.2 / 193.1
+     - 236.5 / 247.2
    * - ``clk``
      - fast
-     - 125.0 / 130.8
-     - 176.5 / 193.2
+     - 124.4 / 129.6
+     - 166.3 / 179.9
    * - ``ctl_clk``
      - slow
-     - 154.7 / 172.8
-     - 200.8 / 213.0
+     - 185.4 / 202.7
+     - 221.8 / 234.9
    * - ``ctl_clk``
      - fast
-     - 111.4 / 119.1
-     - 134.0 / 142.6
+     - 134.6 / 145.8
+     - 154.6 / 168.0
 
 The top can take the block's insertion delay from these arcs. They assume a
 sharp edge at the pin: a top that drives the pin with the slew of a BUFx2,
@@ -106,12 +107,12 @@ compared the arcs with ``scripts/clock_arrivals.tcl``, which adds the
 constraints' driving cell on the clock port and reads the max analysis
 only, hence the gap that those notes reported.
 
-The sign-off of run r19 measures the clock arrival as the mean over the
-port registers, 389 of ``clk`` and 187 of ``ctl_clk``, by its own timing:
-237.3 ps, 186.3 ps and 160.3 ps on ``clk`` at the slow, typical and fast corner, and
-218.2 ps, 166.4 ps and 139.1 ps on ``ctl_clk``. It read 42.2 ps of skew on ``clk`` at the
-slow corner. The latest ``clk`` pins are the data registers of the fill
-buffer's first entry, behind its clock gate.
+The sign-off of run r27 measures the clock arrival as the mean over the
+port registers by its own timing: 240.7 ps, 185.8 ps and 157.3 ps on ``clk``
+at the slow, typical and fast corner, and 244.8 ps, 191.3 ps and 163.4 ps on
+``ctl_clk``. It read 42.7 ps of skew on ``clk`` at the slow corner. The
+latest ``clk`` pins are the registers of the taps' accumulator and of the
+core control, behind their clock gates.
 
 Port budgets count from the mean clock arrival at the block's port
 registers. The neighbours are therefore balanced to the block's core tree,
@@ -124,12 +125,12 @@ same way. The views give the earliest and the latest arrival, not that
 mean, so a top-level tree builder must be given the port registers' means
 above at the block's clock pins by hand. Otherwise it balances the pin
 itself with the neighbours' registers, the block's registers then clock
-later than the neighbours' by the whole insertion delay (up to 274.7 ps
+later than the neighbours' by the whole insertion delay (up to 273.5 ps
 at the slow corner), and the outputs lose that from their budgets while the
 inputs lose it from their hold margin.
 
-Each port register lies near its clock's mean (the sign-off of run r19 read
-26.7 ps of port skew), and the views fold each port register's arrival
+Each port register lies near its clock's mean (the sign-off of run r27 read
+20.9 ps of port skew), and the views fold each port register's arrival
 into that port's arcs, so timing at the top through the views sees what is
 left. The latest port registers are the fill buffer's first entry, behind
 its clock gate, and their input hold from ``fill_tdata`` is the block's
@@ -268,13 +269,13 @@ been tried at a top yet.
 
 The specification allows a static IR drop of 3% of the 0.7 V supply on each
 rail, counted from the block's pins. On the workload the block's own drop
-was 1.24% (8.7 mV) in run r19 (0.93% in run r5, before the amendment). The
-drop in the SoC's grid up to the block's pins adds to it, so the SoC's grid
-may drop at most 1.76% (12.3 mV) on each rail at those pins while the block
-draws its workload power.
+was 0.89% (6.2 mV) in run r27 (1.24% in run r19). The drop in the SoC's grid
+up to the block's pins adds to it, so the SoC's grid may drop at most 2.11%
+(14.8 mV) on each rail at those pins while the block draws its workload
+power.
 
-The workload (the bench's full-rate test at the typical corner) took 73.9 mW
-in run r19: 46.6 mW in the SRAMs, 5.6 mW in the clock tree and 1.2 mW of
+The workload (the bench's full-rate test at the typical corner) took 71.2 mW
+in run r27: 46.6 mW in the SRAMs, 4.7 mW in the clock tree and 1.2 mW of
 leakage. The analysis takes each SRAM at 3 mW on top of its Liberty view,
 24 mW for the eight. A real SRAM that draws more raises both the power and the
 drop, and the share left to the SoC's grid falls with it.
@@ -317,10 +318,13 @@ Test
 ----
 
 Scan replaces all flops but the six of the reset synchronizers with ASAP7's
-SDFH. The chains are stitched by the flow and each stays in one clock domain.
-They start and end near the pins on the south edge.
+SDFH. The chains are stitched by the flow at placement, each in one clock
+domain, and the tree stage orders each chain again so that it visits the
+flops of one leaf net at a time. The order follows from the hand-off netlist,
+and the build writes it to ``reports/scan_chains_cts.txt``, a chain number and
+a flop a line from ``scan_in`` to ``scan_out``.
 
-.. list-table:: Scan chains of run r19 (``make check-scan`` on the hand-off netlist)
+.. list-table:: Scan chains of run r26 (``make check-scan`` on the hand-off netlist)
    :header-rows: 1
 
    * - chain
@@ -392,13 +396,16 @@ Firmware
 Known limits
 ------------
 
-The block is signed off with nothing open: the sign-off's pending list is
-empty. These are the limits that the top should know:
+The block is signed off with no item of the sign-off open. Three targets of
+release 1.2 are missed and listed in ``tb/pending``: setup at the slow
+corner, the workload power and the stage balance. These are the limits that
+the top should know:
 
-* Setup is met by +4.2 ps at the slow corner, and hold by +8.7 ps at
-  the fast one (run r19). The worst hold path is the input from
-  ``fill_tdata`` into the fill buffer's first entry, whose registers clock
-  latest among the port registers.
+* Setup is met by +2.2 ps at the slow corner and hold by +12.3 ps at the
+  fast one (run r27). The worst setup paths run from the core control's
+  ``init_tap`` and the taps' accumulator into the variance unit's first
+  stage. The flow reads input hold from the data inputs about 8 ps higher
+  than the sign-off does, which its ECO corrects for (run r23).
 * The clock-tree arcs of the views assume a sharp edge at the clock pin
   (Clocks, above).
 * The SRAMs have a typical timing view only; paths through them are
@@ -444,11 +451,11 @@ the repository. Each of them begins with a note that it is generated.
        same extraction.
      - built only
 
-The committed views and netlist are those of run r18's build, which run
-r19's sign-off judged equal to its own. The GDS and the SPEF files are too
-large to commit (each over 110 MB). Two builds of one commit give the same
-bytes, so a rebuild can be checked against the manifest of run r19's build,
-the release build, below. Runs r18 and r19 built every file of the manifest with the same checksum, the GDS and both SPEF files included.
+The committed views and netlist are those of run r26's build, which run
+r27's sign-off judged equal to its own. The GDS and the SPEF files are too
+large to commit (each over 100 MB). Two builds of one commit give the same
+bytes, so a rebuild can be checked against the manifest of run r27's build,
+the release build, below.
 
 .. list-table::
    :header-rows: 1
@@ -460,26 +467,26 @@ the release build, below. Runs r18 and r19 built every file of the manifest with
      - 56,361
      - ``49e788a3d25e9d6dbf27ac056b46aa5c39d245ee0bc56090ca6e9fd674529f1f``
    * - ``iti_canceller_slow.lib``
-     - 224,535
-     - ``e5b9bb94d5ff8825b33ce1cadba911e557b5b84370159230fab63e646236fc9b``
+     - 224,591
+     - ``b26cbc96c2652e50281eb2ea95114ff2c112c80ec1c07968954ce9f3a154d6e9``
    * - ``iti_canceller_fast.lib``
-     - 224,151
-     - ``eee9a090e12a4fcbec9e4007284a25c0de4210cc304a6af3bf113f4bb69c9643``
+     - 224,124
+     - ``c72938e39db86acb616ca8a7965028f66dc62fa449a10af5859265920559eed2``
    * - ``iti_canceller_func.sdc``
-     - 168,683
-     - ``1e165c0b1804a8b5bec3808acfc06cadcb4725f64e2aca428116448dafe4622b``
+     - 166,872
+     - ``6a76ff3eb2ccc182834a8931c18a8f422b14605b873cb654906ca8425324b4b1``
    * - ``iti_canceller_shift.sdc``
-     - 166,029
-     - ``b4068b47d55de8658235b200ad9f17bd9646ab79c91d62fbe52dc40feccb454b``
+     - 173,154
+     - ``673573ef48c1b515b7f1360f9c31c9db20e699e52ecb2c931f378a1f1daa14f7``
    * - ``iti_canceller.v``
-     - 8,081,005
-     - ``1391de64fde17f55cb2e288feab3e300924b747e474aa44d5e7d1734a1c9e584``
+     - 7,508,660
+     - ``8bd92ffc07360a470fcfef461f3a84e8f2299bb80dd91595a555c6abe5779f46``
    * - ``iti_canceller.gds``
-     - 111,058,438
-     - ``60c57dc715e0ad7246565df88685924908e5b12439d6b64275620354cab636d6``
+     - 107,263,696
+     - ``9b374169b40fa8f99cfeae29d282a5bc167936db8f64d8df049a7912314f013b``
    * - ``iti_canceller_slow.spef``
-     - 114,224,908
-     - ``ba7e2146d6d50caf09f71afa1548de72fbe78506b70de359b6e24d5d192caa5c``
+     - 107,789,048
+     - ``9d2878fd49e61ff7abd2205d170dd42fa1954ab7dd8c0fa19bbaeed34d5088fb``
    * - ``iti_canceller_fast.spef``
-     - 114,224,908
-     - ``ba7e2146d6d50caf09f71afa1548de72fbe78506b70de359b6e24d5d192caa5c``
+     - 107,789,048
+     - ``9d2878fd49e61ff7abd2205d170dd42fa1954ab7dd8c0fa19bbaeed34d5088fb``

@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``335debd``, with the RTL of release 1.0 (``22ad4b9``),
+the same outline, SRAM row and pin edges. Run r27, a clean ``make signoff
+THREADS=12`` of that commit in an empty build folder, ended in SIGNOFF PASS
+with its figures recorded in ``runs/signoff.csv``, and ``signoff run
+--release`` on its build passed as well. The list of open items is now
+``tb/pending``, beside the locked testbench. It was empty in the release
+commit and holds the three missed targets since. Release 1.2
+places the read path by the data flow and takes out the buffers that no
+timing needed.
+
+What changed
+~~~~~~~~~~~~
+
+* Read path: during global placement each pair select is held at the foot of
+  its channel and each write-data driver below the middle of the row, under
+  the ``fill_`` pins. The read-data register, the aligner and the queue now
+  stand in the west half below the row, and the register file takes the
+  column east of bank 7. ``make check-read-path`` reports the read path's
+  placement and fails on any read-path cell east of bank 7.
+* Placement buffers: the synthesis buffers are removed before placement, and
+  neither a gain-based repair before placement nor the resizer inside
+  timing-driven placement keeps buffers. The repair after placement buffers on
+  the placed wires. The read path's registers take 35 ps of extra setup
+  uncertainty in the placement repair.
+* Tree stage: early branches and leaves are delayed by a BUFx2 in front of
+  their driver, a whole branch at once where it can be, instead of a copy of
+  the driver on each leaf. Each scan chain is ordered again after the tree,
+  one leaf net at a time, with the order in ``reports/scan_chains_cts.txt``
+  and shifted on the tree stage's netlist by ``make check-scan-cts``. The hold
+  repairs of the tree stage and global route may use the RVT delay cells.
+* Global route repairs setup with 5 ps of margin, before and after its hold
+  repair.
+* ECO: hold is repaired with buffers, and the registers behind the data
+  inputs take 5 ps of extra hold uncertainty there. Up to five rounds run, a
+  round acts while setup is under its 5 ps margin, and the stage keeps the
+  round with the best extracted setup.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run r19)
+     - release 1.2 (run r27)
+   * - read-path cells east of bank 7 (placed)
+     - 3,698 of 9,266
+     - 0 of 8,177
+   * - read path net length, half-perimeter (placed)
+     - 83,816 um
+     - 55,939 um
+   * - read stage, alignment, mapping (placed, slow corner)
+     - +102.9 ps (run r10), +153.4 ps, -8.0 ps
+     - +309.3, +38.1, +35.0 ps
+   * - buffers and inverters, final database
+     - 21,589 (run r18)
+     - 14,037
+   * - of them from the repair inside timing-driven placement
+     - 10,037
+     - 0
+   * - of them hold buffers on scan stitches
+     - 3,816
+     - 1,538
+   * - setup, functional, slow / typical / fast corner
+     - +4.2 / +149.5 / +187.9 ps
+     - +2.2 / +151.1 / +205.9 ps
+   * - hold, slow / typical / fast, both modes
+     - +25.6 / +20.4 / +8.7 ps
+     - +30.9 / +22.0 / +12.3 ps
+   * - ``clk`` tree on the final database, slow / fast
+     - 274.7 / 46.4, 192.4 / 43.8 ps
+     - 273.5 / 44.5, 182.3 / 35.0 ps
+   * - ``clk`` tree at the tree stage, slow / fast
+     - 273.2 / 35.9, 189.6 / 36.3 ps
+     - 264.6 / 31.7, 165.5 / 18.1 ps
+   * - clock slew, registers / clock gates, typical
+     - 57.6 ps / 10.5 to 30.6 ps
+     - 48.2 ps / 8.2 to 30.6 ps
+   * - clock latency, skew and port skew at sign-off
+     - 237.3, 42.2 and 26.7 ps
+     - 244.8, 42.7 and 20.9 ps
+   * - workload power, of it outside the SRAMs
+     - 73.88 mW, 27.30 mW
+     - 71.21 mW, 24.63 mW
+   * - clock, sequential and combinational power
+     - 5.62, 6.19 and 15.49 mW
+     - 4.69, 6.29 and 13.65 mW
+   * - IR drop
+     - 1.24% (8.7 mV)
+     - 0.89% (6.2 mV)
+   * - placed cells, utilization, wire
+     - 68,803, 60.7%, 591,968 um
+     - 61,252, 59.1%, 470,962 um
+   * - SLVT share, final
+     - 6.3%
+     - 6.3%
+   * - stage spread
+     - 64.9 ps
+     - 128.0 ps
+
+Three targets of release 1.2 are missed and stand in ``tb/pending``: the
+workload power is 0.01 mW over its 71.2 mW, setup at the slow corner is
++2.2 ps against release 1.1's +4.2 ps, and the stage spread is 128.0 ps
+against 100 ps, because the estimate's second stage gained 59 ps of slack
+while the variance unit's first holds the worst path. The README gives the
+attempts and causes. Hold at the fast corner improved from +8.7 to +12.3 ps,
+and every other figure of release 1.1 holds.
+
 Release 1.1
 -----------
 

@@ -191,6 +191,28 @@ that made them.
        (``runs/r23.rst``)
      - No result; replaced by run r25 with the input hold uncertainty of
        ``0b34042``.
+   * - r25
+     - ``0b34042``
+     - ECO in five rounds on run r23's routed database, stopped at the views
+       (``runs/r26.rst``)
+     - The fifth round's pin swap took setup from +2.2 to -0.0 ps once
+       extracted.
+   * - r26
+     - ``a107d7b``
+     - the same ECO keeping its best round, views, ``signoff run`` and the
+       own checks (``runs/r26.rst``)
+     - Kept the fourth round: setup +2.2 ps, hold +12.3 ps, 71.21 mW, 14,037
+       buffers and inverters. Every sign-off check passed but ``record``
+       (compared with release 1.1's figures); stage spread 128.0 ps. Its
+       views and netlist are committed in ``335debd``.
+   * - r27
+     - ``335debd``
+     - release: ``make signoff THREADS=12`` from a clean checkout with an
+       empty build folder (``runs/r27.rst``)
+     - 61 minutes. SIGNOFF PASS with ``--record`` (29 passed) and with
+       ``--release`` (30 passed). Equal to run r26 in every figure, view,
+       netlist, GDS and SPEF. Every own check passed but the stage balance,
+       128.0 ps. Release 1.2.
 
 Figures
 -------
@@ -351,3 +373,43 @@ report was not kept.
      - 0
      - 0
      - 68,803 placed, 60.7%
+   * - r20 l
+     - global route (trial)
+     - -3.2 / -4.8
+     - - / 13.4
+     - 259.5 / 32.5, 164.1 / 18.1 (tree)
+     - 0
+     - -
+     - 58,013 placed
+   * - r22
+     - sign-off
+     - -4.1 / -4.1
+     - 33.9 / 15.0
+     - -
+     - 0
+     - 0
+     - 61,251 placed, 59.1%
+   * - r23
+     - sign-off
+     - -1.9 / -1.9
+     - 19.1 / 7.3
+     - 256.9 / 30.3, 161.4 / 18.1 (tree)
+     - 0
+     - 0
+     - 61,107 placed, 59.0%
+   * - r26
+     - sign-off
+     - 2.2 / 0.0
+     - 30.9 / 12.3
+     - 273.5 / 44.5, 182.3 / 35.0
+     - 0
+     - 0
+     - 61,252 placed, 59.1%
+   * - r27
+     - sign-off (release)
+     - 2.2 / 0.0
+     - 30.9 / 12.3
+     - 273.5 / 44.5, 182.3 / 35.0
+     - 0
+     - 0
+     - 61,252 placed, 59.1%

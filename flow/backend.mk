@@ -8,11 +8,12 @@ CTS_INPUTS := flow/cts.tcl $(BACKEND_TCL) $(DESIGN_DIR)/place.sha256
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/cts.sha256
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/global_route.sha256
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/backend.mk $(BACKEND_TCL) $(DESIGN_DIR)/route.sha256
+VT_INPUTS := flow/vt.tcl flow/extract.tcl $(BACKEND_TCL) $(DESIGN_DIR)/eco.sha256
 FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py flow/picture.py \
-  $(BACKEND_TCL) $(DESIGN_DIR)/eco.sha256
+  $(BACKEND_TCL) $(DESIGN_DIR)/vt.sha256
 KLAYOUT_VERSION := $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)'
 
-.PHONY: cts global_route route eco finish
+.PHONY: cts global_route route eco vt finish
 
 cts: place
 	$(call stage,cts,cts.odb,$(CTS_INPUTS),openroad -version,$(OPENROAD) flow/cts.tcl)
@@ -41,5 +42,9 @@ eco: route
 	    END {print best}' $(DESIGN_DIR)/reports/eco_rounds.txt) && test -n "$$best" \
 	  && echo "ECO keeps $$best" && cp $(DESIGN_DIR)/$$best.odb $(DESIGN_DIR)/eco.odb)
 
-finish: eco
+# Threshold-voltage swaps on the ECO's result (flow/vt.tcl), timed on its extraction
+vt: eco
+	$(call stage,vt,vt.odb,$(VT_INPUTS),openroad -version,STAGE=eco $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/vt.tcl)
+
+finish: vt
 	$(call stage,finish,final.gds,$(FINISH_INPUTS),openroad -version; $(KLAYOUT_VERSION),$(OPENROAD) flow/finish.tcl && STAGE=final $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/final_report.tcl)

@@ -2,7 +2,7 @@
 set scan_en_free 1
 set sdc_file constraints/func.sdc
 source flow/settings.tcl
-read_db $design_dir/eco.odb
+read_db $design_dir/vt.odb
 apply_design_settings
 set block [ord::get_db_block]
 

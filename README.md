@@ -180,7 +180,7 @@ committed.
 | `.ci/run` | the test command of CI: `make ci` after a check of the tools |
 | `make ci` | symbol table check, `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, the four-state reset simulation, the floorplan check and the read-path check with their faults, the latency check, and `signoff run --early` on the placed database |
 | `make bench` | the 12 runs of the testbench in Verilator, about 6 s |
-| `make place`, `cts`, `global_route`, `route`, `eco`, `finish`, `handoff` | one flow stage each, with a database under `build/iti_canceller/`; a stage reruns when the content of its inputs changes |
+| `make place`, `cts`, `global_route`, `route`, `eco`, `vt`, `finish`, `handoff` | one flow stage each, with a database under `build/iti_canceller/`; a stage reruns when the content of its inputs changes |
 | `make signoff THREADS=12` | every stage to GDS and the hand-off views, then `signoff run signoff/iti_canceller.toml --record` and the project's own checks |
 | `make handoff-commit` | copies the views that a top reads and the final netlist into `handoff/` |
 | `make checks`, `make checks-faults` | the project's own checks, and each of them on a bad input that it must reject |

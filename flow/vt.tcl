@@ -212,6 +212,13 @@ foreach candidate $candidates {
 puts "Recovery: [llength $candidates] cells with $recovery_floor ps or more moved to a slower flavor:\
   [dict get $recovered SL] from SLVT, [dict get $recovered L] from LVT, [dict get $recovered register] registers"
 
+# FAULT
+# The closing test below must reject a bad result: make check-vt-stage-fault runs this stage on a copy of the
+# ECO's result with VT_FAULT naming a script that spoils the swaps at this point
+if {[info exists ::env(VT_FAULT)]} {
+  source $::env(VT_FAULT)
+}
+
 # RESULT
 set setup_after [design_slack max]
 set hold_after [design_slack min]

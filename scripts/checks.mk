@@ -103,10 +103,10 @@ FAULT_DIR := $(CHECKS_DIR)/fault
 FAULT_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(FAULT_DIR)
 
 .PHONY: checks-faults check-clock-tree-fault check-latency-fault check-stage-slack-fault check-fanout-fault \
-  check-vt-fault check-scan-fault check-reset-fault check-read-path-fault
+  check-vt-fault check-vt-stage-fault check-scan-fault check-reset-fault check-read-path-fault
 
 checks-faults: check-clock-tree-fault check-latency-fault check-stage-slack-fault check-fanout-fault check-vt-fault \
-  check-scan-fault check-reset-fault check-read-path-fault
+  check-vt-stage-fault check-scan-fault check-reset-fault check-read-path-fault
 
 # Buffers ahead of the latest clk leaf in a copy of the CTS database open the skew at both corners
 check-clock-tree-fault:
@@ -149,6 +149,24 @@ check-vt-fault:
 	awk '$$1 == "SLVT" && $$2 == "limit" {limit = $$3 + 0} $$1 == "SLVT" && $$2 != "limit" {share = $$3 + 0; line = $$0} \
 	  END {print line; exit !(limit && share > limit)}' $(FAULT_DIR)/vt/check.log
 	@echo "check-vt failed on the SLVT share, as it must"
+
+# The threshold-voltage stage (flow/vt.tcl) runs unchanged on the ECO's result in a folder of its own, with
+# scripts/fault_vt_stage.tcl moving the cells of the 20 worst hold paths to SLVT after its swaps. Its closing
+# test must refuse the result: no vt.odb, the result kept as vt_violations.odb and the stage's error. The
+# stage swaps one cell at a time, so this takes about as long as make vt.
+VT_STAGE_FAULT_DIR := $(FAULT_DIR)/vt-stage
+check-vt-stage-fault:
+	rm -rf $(VT_STAGE_FAULT_DIR) && mkdir -p $(VT_STAGE_FAULT_DIR)
+	for file in eco.odb eco_slow.spef eco_fast.spef; do \
+	  test -f $(DESIGN_DIR)/$$file && ln -s $(abspath $(DESIGN_DIR))/$$file $(VT_STAGE_FAULT_DIR)/$$file || exit 1; \
+	done
+	! DESIGN_DIR=$(VT_STAGE_FAULT_DIR) THREADS=$(CHECK_THREADS) VT_FAULT=scripts/fault_vt_stage.tcl \
+	  timeout $(CHECK_TIMEOUT) openroad -no_splash -no_init -exit flow/vt.tcl > $(VT_STAGE_FAULT_DIR)/vt.log 2>&1
+	grep "^Fault: " $(VT_STAGE_FAULT_DIR)/vt.log
+	grep "the threshold-voltage swaps broke a limit" $(VT_STAGE_FAULT_DIR)/vt.log
+	test -f $(VT_STAGE_FAULT_DIR)/vt_violations.odb && test ! -e $(VT_STAGE_FAULT_DIR)/vt.odb
+	cat $(VT_STAGE_FAULT_DIR)/reports/vt.txt
+	@echo "the threshold-voltage stage refused the result with SLVT cells on its worst hold paths, as it must"
 
 # Two flops of chain 3 trade places in a netlist written from a copy of the placed database
 check-scan-fault:

@@ -6,12 +6,16 @@ copies are the same flat ASAP7 block, hardened once, and the top reads it
 through the views that ``make handoff`` writes. These notes give what the top
 must provide and what it can rely on.
 
-Figures name the run that made them. Release 1.2 is commit ``335debd`` (RTL
-of ``22ad4b9``), signed off by run r27, a clean ``make signoff`` of that
+Figures name the run that made them. Release 1.2.1 is commit ``96fe2ac``
+(RTL of ``22ad4b9``), signed off by run r30, a clean ``make signoff`` of that
 commit: SIGNOFF PASS. Its views and final netlist are committed under
-``handoff/``; run r26 built them with the same flow, and run r27's sign-off
-judged them equal to its own. Release 1.1 is commit ``5f77ba9`` (run r19) and
-release 1.0 commit ``df33539`` (run r16).
+``handoff/``; run r29 built them with the same flow (commit ``8171717``),
+and run r30's sign-off
+judged them equal to its own. Release 1.2 is commit ``335debd`` (run r27),
+release 1.1 commit ``5f77ba9`` (run r19) and release 1.0 commit ``df33539``
+(run r16). Release 1.2.1 changes only the threshold-voltage flavors of cells
+and registers against release 1.2, so its LEF and constraint files are the
+same, and its timing views differ in the arcs.
 
 Clocks
 ------
@@ -22,23 +26,25 @@ of the two aligned at the block's pins. The crossings between the two domains
 are timed inside the block as synchronous paths, with no skew between the two
 pins, so the top must not treat the clocks as asynchronous. Any skew that the
 top leaves between the two pins comes straight off the slack of the crossing
-paths. That slack is not reported apart. For hold, run r27 bounds it only by
-the worst hold slack of either clock, +12.3 ps at the fast corner. For
-setup, the worst slack of the block is +2.2 ps at the slow corner, so
-little setup margin can be assumed. Until the crossings are reported apart,
-the top should give the two pins the same arrival within a few picoseconds.
+paths. That slack is not reported apart. For hold, run r30 bounds it only by
+the worst hold slack of either clock, +15.0 ps at the fast corner. For
+setup, the worst slack of the block is +10.0 ps at the slow corner, on a
+crossing (``ctl_clk`` to ``clk``, from the control reset to the queue's
+clock-gate enables), so little setup margin can be assumed. Until the
+crossings are reported apart, the top should give the two pins the same
+arrival within a few picoseconds.
 
 Both trees are built inside the block, each from a buffer beside its pin at
 the middle of the south edge. The clock gates of each clock hang on BUFx16f
 drivers of their own, one for each group of gates within 20 um, fed from the
-root net: four groups of ``clk`` and two of ``ctl_clk`` in run r27. Every
+root net: four groups of ``clk`` and two of ``ctl_clk`` in run r30. Every
 clock-gate clock pin sees at most 30.6 ps of slew at the typical corner
-(``make check-gate-slew``, run r26). Early branches and leaves of the
+(``make check-gate-slew``, run r30). Early branches and leaves of the
 ``clk`` tree are delayed by a BUFx2 in front of their driver. The
 ``ctl_clk`` tree is delayed at its root until its mean arrival matches that
 of ``clk`` at the slow corner after the tree.
 
-.. list-table:: Trees on the final database of run r26 (``make check-clock-tree``, SRAM clock pins counted, without derates)
+.. list-table:: Trees on the final database of run r30 (``make check-clock-tree``, SRAM clock pins counted, without derates)
    :header-rows: 1
 
    * - tree
@@ -73,7 +79,7 @@ clock pin in the min analysis and ``max_clock_tree_path`` the latest in the
 max analysis, both with an ideal edge at the pin and without the
 constraints' derates. The clock gates' own pins are not among them. ``make
 check-views`` compares every arc with the arrivals on the final database
-and its parasitics, within 5 ps; in run r26 they agree to 0.1 ps:
+and its parasitics, within 5 ps; in run r30 they agree to 0.1 ps:
 
 .. list-table:: Clock-tree arcs of the committed views (ps, rise / fall)
    :header-rows: 1
@@ -84,20 +90,20 @@ and its parasitics, within 5 ps; in run r26 they agree to 0.1 ps:
      - max arc
    * - ``clk``
      - slow
-     - 181.2 / 193.1
-     - 236.5 / 247.2
+     - 181.1 / 193.0
+     - 236.5 / 247.1
    * - ``clk``
      - fast
-     - 124.4 / 129.6
-     - 166.3 / 179.9
+     - 124.3 / 129.6
+     - 166.3 / 179.8
    * - ``ctl_clk``
      - slow
-     - 185.4 / 202.7
-     - 221.8 / 234.9
+     - 185.4 / 202.6
+     - 221.8 / 234.8
    * - ``ctl_clk``
      - fast
      - 134.6 / 145.8
-     - 154.6 / 168.0
+     - 154.5 / 168.0
 
 The top can take the block's insertion delay from these arcs. They assume a
 sharp edge at the pin: a top that drives the pin with the slew of a BUFx2,
@@ -107,10 +113,10 @@ compared the arcs with ``scripts/clock_arrivals.tcl``, which adds the
 constraints' driving cell on the clock port and reads the max analysis
 only, hence the gap that those notes reported.
 
-The sign-off of run r27 measures the clock arrival as the mean over the
-port registers by its own timing: 240.7 ps, 185.8 ps and 157.3 ps on ``clk``
-at the slow, typical and fast corner, and 244.8 ps, 191.3 ps and 163.4 ps on
-``ctl_clk``. It read 42.7 ps of skew on ``clk`` at the slow corner. The
+The sign-off of run r30 measures the clock arrival as the mean over the
+port registers by its own timing: 240.6 ps, 185.7 ps and 157.2 ps on ``clk``
+at the slow, typical and fast corner, and 244.7 ps, 191.3 ps and 163.4 ps on
+``ctl_clk``. It read 42.8 ps of skew on ``clk`` at the slow corner. The
 latest ``clk`` pins are the registers of the taps' accumulator and of the
 core control, behind their clock gates.
 
@@ -129,7 +135,7 @@ later than the neighbours' by the whole insertion delay (up to 273.5 ps
 at the slow corner), and the outputs lose that from their budgets while the
 inputs lose it from their hold margin.
 
-Each port register lies near its clock's mean (the sign-off of run r27 read
+Each port register lies near its clock's mean (the sign-off of run r30 read
 20.9 ps of port skew), and the views fold each port register's arrival
 into that port's arcs, so timing at the top through the views sees what is
 left. The latest port registers are the fill buffer's first entry, behind
@@ -269,13 +275,13 @@ been tried at a top yet.
 
 The specification allows a static IR drop of 3% of the 0.7 V supply on each
 rail, counted from the block's pins. On the workload the block's own drop
-was 0.89% (6.2 mV) in run r27 (1.24% in run r19). The drop in the SoC's grid
+was 0.89% (6.2 mV) in run r30 (1.24% in run r19). The drop in the SoC's grid
 up to the block's pins adds to it, so the SoC's grid may drop at most 2.11%
 (14.8 mV) on each rail at those pins while the block draws its workload
 power.
 
-The workload (the bench's full-rate test at the typical corner) took 71.2 mW
-in run r27: 46.6 mW in the SRAMs, 4.7 mW in the clock tree and 1.2 mW of
+The workload (the bench's full-rate test at the typical corner) took 70.8 mW
+in run r30: 46.6 mW in the SRAMs, 4.7 mW in the clock tree and 1.1 mW of
 leakage. The analysis takes each SRAM at 3 mW on top of its Liberty view,
 24 mW for the eight. A real SRAM that draws more raises both the power and the
 drop, and the share left to the SoC's grid falls with it.
@@ -324,7 +330,7 @@ flops of one leaf net at a time. The order follows from the hand-off netlist,
 and the build writes it to ``reports/scan_chains_cts.txt``, a chain number and
 a flop a line from ``scan_in`` to ``scan_out``.
 
-.. list-table:: Scan chains of run r26 (``make check-scan`` on the hand-off netlist)
+.. list-table:: Scan chains of run r30 (``make check-scan`` on the hand-off netlist)
    :header-rows: 1
 
    * - chain
@@ -396,16 +402,17 @@ Firmware
 Known limits
 ------------
 
-The block is signed off with no item of the sign-off open. Three targets of
-release 1.2 are missed and listed in ``tb/pending``: setup at the slow
-corner, the workload power and the stage balance. These are the limits that
-the top should know:
+The block is signed off with no item of the sign-off or of ``tb/pending``
+open. These are the limits that the top should know:
 
-* Setup is met by +2.2 ps at the slow corner and hold by +12.3 ps at the
-  fast one (run r27). The worst setup paths run from the core control's
-  ``init_tap`` and the taps' accumulator into the variance unit's first
-  stage. The flow reads input hold from the data inputs about 8 ps higher
-  than the sign-off does, which its ECO corrects for (run r23).
+* Setup is met by +10.0 ps at the slow corner and hold by +15.0 ps at the
+  fast one (run r30). The worst setup paths run from the control reset's
+  last synchronizer stage (``ctl_clk``) to the queue's clock-gate enables,
+  and from the taps' step to their accumulator (+10.6 ps). The
+  threshold-voltage stage spent the setup slack above 40 ps at the slow
+  corner on slower cells and registers wherever one could move. The flow reads input hold from
+  the data inputs about 8 ps higher than the sign-off does, which its ECO
+  corrects for (run r23).
 * The clock-tree arcs of the views assume a sharp edge at the clock pin
   (Clocks, above).
 * The SRAMs have a typical timing view only; paths through them are
@@ -451,10 +458,10 @@ the repository. Each of them begins with a note that it is generated.
        same extraction.
      - built only
 
-The committed views and netlist are those of run r26's build, which run
-r27's sign-off judged equal to its own. The GDS and the SPEF files are too
+The committed views and netlist are those of run r29's build, which run
+r30's sign-off judged equal to its own. The GDS and the SPEF files are too
 large to commit (each over 100 MB). Two builds of one commit give the same
-bytes, so a rebuild can be checked against the manifest of run r27's build,
+bytes, so a rebuild can be checked against the manifest of run r30's build,
 the release build, below.
 
 .. list-table::
@@ -467,11 +474,11 @@ the release build, below.
      - 56,361
      - ``49e788a3d25e9d6dbf27ac056b46aa5c39d245ee0bc56090ca6e9fd674529f1f``
    * - ``iti_canceller_slow.lib``
-     - 224,591
-     - ``b26cbc96c2652e50281eb2ea95114ff2c112c80ec1c07968954ce9f3a154d6e9``
+     - 224,479
+     - ``ea3ec90fe17b9c18e0808c8d7ef871d761442942e295b548269aa6fcdca0bb58``
    * - ``iti_canceller_fast.lib``
-     - 224,124
-     - ``c72938e39db86acb616ca8a7965028f66dc62fa449a10af5859265920559eed2``
+     - 224,131
+     - ``60ceb636902e0b2de5f664dd7d149cf86713dc486de32d48aa42f35dab4f2e55``
    * - ``iti_canceller_func.sdc``
      - 166,872
      - ``6a76ff3eb2ccc182834a8931c18a8f422b14605b873cb654906ca8425324b4b1``
@@ -479,14 +486,14 @@ the release build, below.
      - 173,154
      - ``673573ef48c1b515b7f1360f9c31c9db20e699e52ecb2c931f378a1f1daa14f7``
    * - ``iti_canceller.v``
-     - 7,508,660
-     - ``8bd92ffc07360a470fcfef461f3a84e8f2299bb80dd91595a555c6abe5779f46``
+     - 7,506,632
+     - ``904a7aed48de9194e48b210ae33750ee36cc7ff8e74844a7ac9dc11bbab27cba``
    * - ``iti_canceller.gds``
-     - 107,263,696
-     - ``9b374169b40fa8f99cfeae29d282a5bc167936db8f64d8df049a7912314f013b``
+     - 107,243,314
+     - ``3e589e508a4fda46c7dd645342686c93ed83cc37debdd029431237ccf5390f79``
    * - ``iti_canceller_slow.spef``
-     - 107,789,048
-     - ``9d2878fd49e61ff7abd2205d170dd42fa1954ab7dd8c0fa19bbaeed34d5088fb``
+     - 107,784,416
+     - ``2214daea232ccde16ad030ebca74e785b1efc3487ff0ef6f3937afb8cd04b740``
    * - ``iti_canceller_fast.spef``
-     - 107,789,048
-     - ``9d2878fd49e61ff7abd2205d170dd42fa1954ab7dd8c0fa19bbaeed34d5088fb``
+     - 107,784,416
+     - ``2214daea232ccde16ad030ebca74e785b1efc3487ff0ef6f3937afb8cd04b740``

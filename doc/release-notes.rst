@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit ``96fe2ac``, with the RTL of release 1.0
+(``22ad4b9``) and release 1.2's placement, tree and routing. Run r30, a clean
+``make signoff THREADS=12`` of that commit in an empty build folder, ended in
+SIGNOFF PASS with its figures recorded in ``runs/signoff.csv``, and
+``signoff run --release`` on its build passed as well. It meets the three
+targets that release 1.2 missed, so ``tb/pending`` is empty again.
+
+What changed
+~~~~~~~~~~~~
+
+* A threshold-voltage stage (``make vt``) runs between the ECO and the
+  finishing stage, on the routed database and the ECO's extraction. Cells on
+  paths under 8 ps of setup move one flavor faster, and every other cell or
+  register whose paths keep 40 ps moves to RVT, or from SLVT to LVT. No cell
+  or wire moves, since the flavors of a cell share footprint and pins. The
+  specification gives the rules (Threshold voltages).
+* The hand-off Liberty views and the netlist carry the new flavors. The LEF
+  and both constraint files are unchanged, and the clock-tree arcs moved by
+  0.1 ps at most.
+* The stage ends with a closing test: no slew or capacitance violation, and
+  worst setup and hold slack not under where they were before the stage or
+  under its marks (8 ps and 15 ps). ``make check-vt-stage-fault`` runs the
+  stage with the cells of its 20 worst hold paths moved to SLVT after the
+  swaps, and the test must refuse the result. That fault case came in
+  ``96fe2ac``, after run r29 had built the committed views in ``8171717``.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run r19)
+     - release 1.2 (run r27)
+     - release 1.2.1 (run r30)
+   * - setup, functional, slow / typical / fast corner
+     - +4.2 / +149.5 / +187.9 ps
+     - +2.2 / +151.1 / +205.9 ps
+     - +10.0 / +150.9 / +205.7 ps
+   * - hold, slow / typical / fast, both modes
+     - +25.6 / +20.4 / +8.7 ps
+     - +30.9 / +22.0 / +12.3 ps
+     - +41.3 / +24.2 / +15.0 ps
+   * - workload power, of it outside the SRAMs
+     - 73.88 mW, 27.30 mW
+     - 71.21 mW, 24.63 mW
+     - 70.83 mW, 24.25 mW
+   * - clock, sequential and combinational power
+     - 5.62, 6.19 and 15.49 mW
+     - 4.69, 6.29 and 13.65 mW
+     - 4.67, 6.13 and 13.45 mW
+   * - leakage
+     - 1.2 mW
+     - 1.15 mW
+     - 1.10 mW
+   * - stage spread (lowest and highest stage)
+     - 64.9 ps
+     - 128.0 ps (V1 +2.2, E2 +130.3)
+     - 76.9 ps (U2 +10.6, E2 +87.6)
+   * - SLVT, LVT and RVT share, final
+     - 6.3%, -, -
+     - 6.3%, 28.7%, 65.1%
+     - 3.0%, 9.2%, 87.8%
+   * - clock latency, skew and port skew at sign-off
+     - 237.3, 42.2 and 26.7 ps
+     - 244.8, 42.7 and 20.9 ps
+     - 244.7, 42.8 and 20.9 ps
+   * - clock slew, registers
+     - 57.6 ps
+     - 48.2 ps
+     - 48.1 ps
+   * - IR drop
+     - 1.24% (8.7 mV)
+     - 0.89% (6.2 mV)
+     - 0.89% (6.2 mV)
+
+The read path's placement, the buffer count (14,037), the trees at the tree
+stage and on the final database, the outline, the wire and every other
+figure of release 1.2 are unchanged, because the new stage moves no cell or
+wire.
+
 Release 1.2
 -----------
 

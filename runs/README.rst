@@ -213,6 +213,28 @@ that made them.
        ``--release`` (30 passed). Equal to run r26 in every figure, view,
        netlist, GDS and SPEF. Every own check passed but the stage balance,
        128.0 ps. Release 1.2.
+   * - r28
+     - ``fe1e894``
+     - threshold-voltage stage on run r27's ECO result, combinational cells
+       only, to the sign-off (``runs/r28.rst``)
+     - Setup +2.2 to +10.0 ps, hold +15.0 ps, 71.01 mW. Stage spread 118.6
+       ps: E2's logic is all RVT, so only its registers can give its slack
+       back. SIGNOFF FAIL on the committed views only.
+   * - r29
+     - ``fe1e894``
+     - the same stage with registers, to the sign-off (``runs/r29.rst``)
+     - Setup +10.0 ps, hold +15.0 ps, 70.83 mW, stage spread 76.9 ps, every
+       own check passed. SIGNOFF FAIL on the committed views only; its views
+       and netlist are committed in ``8171717``.
+   * - r30
+     - ``96fe2ac``
+     - release: ``make signoff THREADS=12`` from a clean checkout with an
+       empty build folder (``runs/r30.rst``); an earlier release run of
+       ``8171717`` was cut off by a machine restart and its build lost
+     - 126 minutes. SIGNOFF PASS with ``--record`` (29 passed) and with
+       ``--release`` (30 passed), every own check passed. Equal to run r29
+       in every figure and committed view. The threshold-voltage stage's
+       closing test refused its fault case. Release 1.2.1.
 
 Figures
 -------
@@ -409,6 +431,30 @@ report was not kept.
      - sign-off (release)
      - 2.2 / 0.0
      - 30.9 / 12.3
+     - 273.5 / 44.5, 182.3 / 35.0
+     - 0
+     - 0
+     - 61,252 placed, 59.1%
+   * - r28
+     - sign-off
+     - 10.0 / 0.0
+     - 41.2 / 15.0
+     - 273.5 / 44.5, 182.3 / 35.0
+     - 0
+     - 0
+     - 61,252 placed, 59.1%
+   * - r29
+     - sign-off
+     - 10.0 / 0.0
+     - 41.3 / 15.0
+     - 273.5 / 44.5, 182.3 / 35.0
+     - 0
+     - 0
+     - 61,252 placed, 59.1%
+   * - r30
+     - sign-off (release)
+     - 10.0 / 0.0
+     - 41.3 / 15.0
      - 273.5 / 44.5, 182.3 / 35.0
      - 0
      - 0

@@ -6,11 +6,11 @@ iti_canceller,core_area_um2,33509.3
 iti_canceller,die_area_um2,35132
 iti_canceller,excepted_endpoints,4510
 iti_canceller,exceptions,8
-iti_canceller,hold_slack_ns,0.012272
+iti_canceller,hold_slack_ns,0.015007
 iti_canceller,max_delays_ns,8
 iti_canceller,period_ns,1
-iti_canceller,power_mw,71.2103
-iti_canceller,setup_slack_ns,0.002249
+iti_canceller,power_mw,70.8321
+iti_canceller,setup_slack_ns,0.009957
 iti_canceller,synth_cells,54349
 iti_canceller,timed_endpoints,22830
 iti_canceller,wire_length_um,470962

@@ -7,50 +7,52 @@ four variances a cycle to the noise-predictive detector. The LLRs sit in an on-b
 256x128 SRAMs, refilled over AXI4-Stream, and firmware programs the block over AXI4-Lite. It is hardened
 flat in ASAP7 at 1.0 GHz, once, and the SoC places it in each of its two read channels.
 
-<img src="runs/r27/floorplan.png" width="560" alt="Placed cells of run r27 coloured by unit, with the SRAM banks and pin groups">
+<img src="runs/r30/floorplan.png" width="560" alt="Placed cells of run r30 coloured by unit, with the SRAM banks and pin groups">
 
-The picture shows the placed cells of run r27, the release run of release 1.2, coloured by unit, the SRAM
+The picture shows the placed cells of run r30, the release run of release 1.2.1, coloured by unit, the SRAM
 row along the north edge with its bank numbers, and the pin groups. Samples enter on the west. The read
 path (red) runs from the pair selects at the foot of the channels to the read-data register below the
 west half of the row, and the aligner, mappers and queue (purple) lie beside it. The fill buffer (brown)
 stands under the `fill_` pins, the estimate (blue) at the centre, the taps (green) in the east, the
 variance unit (orange) along the south, and the register file (pink) in the column east of bank 7 below
 the `axil_` pins. The channels between the SRAMs hold only buffers. The routed layout is
-`runs/r27/final.png`.
+`runs/r30/final.png`.
 
 ## Targets and results
 
-**Release 1.2 is commit `335debd`, signed off: SIGNOFF PASS.** The figures below come from run r27, a
-clean `make signoff THREADS=12` of `335debd` (RTL of `22ad4b9`, as in releases 1.0 and 1.1) in an empty
+**Release 1.2.1 is commit `96fe2ac`, signed off: SIGNOFF PASS.** The figures below come from run r30, a
+clean `make signoff THREADS=12` of `96fe2ac` (RTL of `22ad4b9`, as in releases 1.0 to 1.2) in an empty
 build folder, whose sign-off passed all 29 checks that apply, in both modes at the slow, typical and fast
-corners, and recorded its figures in [runs/signoff.csv](runs/signoff.csv) (`runs/r27.rst`). Not
+corners, and recorded its figures in [runs/signoff.csv](runs/signoff.csv) (`runs/r30.rst`). Not
 applicable: `frozen` (nothing is frozen), `antenna` (the kit has no antenna rules), `levels` (no hardened
 block inside), `faults` (none listed) and `record` (written by this run, not compared). `signoff run
 --release` on the same build passed too. The committed views and netlist under [handoff/](handoff/) are
-those that run r26 built with the same flow, and the sign-off proved them equal to run r27's. One own
-check fails: the stage balance (requirement 9), below. Releases 1.0 and 1.1 are described in
+those that run r29 built with the same flow (committed in `8171717`), and the sign-off proved them equal to
+run r30's. `96fe2ac` adds only the fault case of the threshold-voltage stage's closing test. Every own
+check passes. Release 1.2.1 is release 1.2 with a threshold-voltage stage after the ECO, which met the
+three targets that release 1.2 had missed. Earlier releases are described in
 [the release notes](doc/release-notes.rst).
 
-| requirement | bound | result (run r27 unless named) | source |
+| requirement | bound | result (run r30 unless named) | source |
 |---|---|---|---|
 | 1. Function, bit-exact against the model | every output bit | 12 of 12 runs pass; gate-level simulation passes | sign-off bench, gatesim |
 | 1. Throughput | 4,000 Msample/s | 4,000 Msample/s over 5 full-rate sectors | bench run `workload` |
 | 2. Size | about 50,000 cells, TAPS 7 to 11 | 54,349 cells synthesized at TAPS 9 (taps study on `22ad4b9`: 45,548 at 7, 54,357 at 9, 63,548 at 11); 61,252 placed cells routed | sign-off size; `make taps-study` |
-| 3. Core clock, setup at the slow corner | 1.0 GHz, slack >= 0 | +2.2 ps in functional mode, +5,701 ps in shift mode; TNS 0 | sign-off slack |
-| 3. Read path, placed | aim +30 ps | read stage +309.3 ps, alignment +38.1 ps, mapping into the queue +35.0 ps | placement, slow corner (run r20, trial l, as placed by run r27) |
-| 3. Hold, every corner and mode | slack >= 0, aim +5 ps | +30.9 ps slow, +22.0 ps typical, +12.3 ps fast, the same in both modes | sign-off slack |
-| 3. Control clock | 500 MHz | +183.9 ps setup, +20.1 ps hold | final report |
+| 3. Core clock, setup at the slow corner | 1.0 GHz, slack >= 0 | +10.0 ps in functional mode, +5,680 ps in shift mode; TNS 0 | sign-off slack |
+| 3. Read path, placed | aim +30 ps | read stage +309.3 ps, alignment +38.1 ps, mapping into the queue +35.0 ps | placement, slow corner (run r20, trial l, as placed by run r30) |
+| 3. Hold, every corner and mode | slack >= 0, aim +5 ps | +41.3 ps slow, +24.2 ps typical, +15.0 ps fast, the same in both modes | sign-off slack |
+| 3. Control clock | 500 MHz | +74.9 ps setup, +21.3 ps hold | final report |
 | 4. Core insertion delay | <= 350 ps, both corners | 273.5 ps slow, 182.3 ps fast (tree stage: 264.6 and 165.5 against 330) | `make check-clock-tree`, `check-clock-tree-cts` |
 | 4. Core skew, SRAMs included | <= 80 ps, both corners | 44.5 ps slow, 35.0 ps fast (tree stage: 31.7 and 18.1 against 60) | `make check-clock-tree`, `check-clock-tree-cts` |
-| 4. Clock slew at the clock pins | <= 60 ps | 48.2 ps at most over the register clock pins, at the typical corner where the sign-off judges it; the 35 clock-gate clock pins 8.2 to 30.6 ps | sign-off clocks; `make check-gate-slew` |
+| 4. Clock slew at the clock pins | <= 60 ps | 48.1 ps at most over the register clock pins, at the typical corner where the sign-off judges it; the 35 clock-gate clock pins 8.2 to 30.6 ps | sign-off clocks; `make check-gate-slew` |
 | 5. Sample to residual | <= 4 cycles | 4 | `make check-latency`, and the bench's assertion |
 | 5. Tap loop | <= 7 cycles | 5 | `make check-latency`, and the bench's assertion |
 | 6. Port budgets and port registers | 400, 400, 550, 900 ps | budgets as specified, met; port skew 20.9 ps | sign-off slack and clocks |
 | 7. Outline | 1.4:1 at 54%, fixed at freeze | 216.59 x 154.71 um core, 1.400:1; die 35,132 um2 against the goal of 35,135; 54.4% at the floorplan, 59.1% routed | sign-off goals and placement |
 | 7. Routing layers and supply pins | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (no wire on M1, M8 or M9), supply pins on M9 | sign-off routing; `make check-views` |
-| 7. Static IR drop | <= 3% per rail, 3 mW per SRAM | 0.89% (6.2 mV) with 71.21 mW on the workload | sign-off ir and power |
-| 8. SLVT share | <= 32% of instances | 6.3% (3,840 instances) on the final database, 4.8% placed | `make check-vt` |
-| 9. Stage balance | spread <= 100 ps | **missed: 128.0 ps** (V1 +2.2 ps to E2 +130.3 ps) on the final database | `make check-stage-slack` |
+| 7. Static IR drop | <= 3% per rail, 3 mW per SRAM | 0.89% (6.2 mV) with 70.83 mW on the workload | sign-off ir and power |
+| 8. SLVT share | <= 32% of instances | 3.0% (1,812 instances) on the final database, 4.8% placed | `make check-vt` |
+| 9. Stage balance | spread <= 100 ps | 76.9 ps (U2 +10.6 ps to E2 +87.6 ps) on the final database | `make check-stage-slack` |
 | 10. Register fanout | <= 16 sinks after placement | 10 | `make check-fanout` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 85%, and 70% in control | 96.7% and 100%, the one survivor proven equivalent | sign-off mutants; `make proof-queue` |
@@ -60,27 +62,27 @@ check fails: the stage balance (requirement 9), below. Releases 1.0 and 1.1 are 
 Flat timing across a hierarchy does not apply: the block is one flat level with no hardened partition,
 so the sign-off's own timing of the block is the whole of it.
 
-### Release 1.2 against release 1.1
+### Releases 1.2 and 1.2.1 against release 1.1
 
 Release 1.2 was asked to place the read path by the data flow and to take out the buffers that no step
-needed, without giving away margin. Three of its targets are missed by small amounts and stand in
-[tb/pending](tb/pending) with their best figures.
+needed, without giving away margin. It missed three targets by small amounts. Release 1.2.1 adds a
+threshold-voltage stage after the ECO, which moves no cell or wire, and meets them.
 
-| target | release 1.1 (run r19) | release 1.2 (run r27) | state |
-|---|---|---|---|
-| read path east of bank 7 | 3,698 of its 9,266 cells | none of 8,177 | met |
-| read path's net length (half-perimeter, placed) | 83,816 um | 55,939 um | |
-| read stage, alignment, mapping, placed | +102.9 (run r10), +153.4, -8.0 ps | +309.3, +38.1, +35.0 ps | met (at least +30 ps) |
-| buffers and inverters, final database | 21,589 (run r18) | 14,037 | met (at most 16,000) |
-| workload power | 73.88 mW, 27.30 mW outside the SRAMs | 71.21 mW, 24.63 mW outside the SRAMs | **missed by 0.01 mW** (at most 71.2) |
-| setup, slow corner | +4.2 ps | +2.2 ps | **missed by 2.0 ps** (at least +4.2) |
-| hold, fast corner | +8.7 ps | +12.3 ps | met |
-| routed tree, slow / fast | 274.7 / 46.4, 192.4 / 43.8 ps | 273.5 / 44.5, 182.3 / 35.0 ps | met |
-| tree stage, slow / fast | 273.2 / 35.9, 189.6 / 36.3 ps | 264.6 / 31.7, 165.5 / 18.1 ps | met |
-| clock slew, register / gate pins | 57.6 ps / 10.5 to 30.6 ps | 48.2 ps / 8.2 to 30.6 ps | met |
-| IR drop, SLVT share, port skew | 1.24%, 6.3%, 26.7 ps | 0.89%, 6.3%, 20.9 ps | met |
-| stage spread | 64.9 ps | 128.0 ps | **missed** (at most 100 ps) |
-| placed cells, wire length | 68,803, 591,968 um | 61,252, 470,962 um | |
+| target | release 1.1 (run r19) | release 1.2 (run r27) | release 1.2.1 (run r30) | state |
+|---|---|---|---|---|
+| read path east of bank 7 | 3,698 of its 9,266 cells | none of 8,177 | unchanged | met |
+| read path's net length (half-perimeter, placed) | 83,816 um | 55,939 um | unchanged | |
+| read stage, alignment, mapping, placed | +102.9 (run r10), +153.4, -8.0 ps | +309.3, +38.1, +35.0 ps | unchanged | met (at least +30 ps) |
+| buffers and inverters, final database | 21,589 (run r18) | 14,037 | unchanged | met (at most 16,000) |
+| workload power | 73.88 mW, 27.30 mW outside the SRAMs | 71.21 mW, 24.63 mW outside the SRAMs | 70.83 mW, 24.25 mW outside the SRAMs | met (at most 71.2) |
+| setup, slow corner | +4.2 ps | +2.2 ps | +10.0 ps | met (at least +4.2) |
+| hold, fast corner | +8.7 ps | +12.3 ps | +15.0 ps | met |
+| routed tree, slow / fast | 274.7 / 46.4, 192.4 / 43.8 ps | 273.5 / 44.5, 182.3 / 35.0 ps | 273.5 / 44.5, 182.3 / 35.0 ps | met |
+| tree stage, slow / fast | 273.2 / 35.9, 189.6 / 36.3 ps | 264.6 / 31.7, 165.5 / 18.1 ps | unchanged | met |
+| clock slew, register / gate pins | 57.6 ps / 10.5 to 30.6 ps | 48.2 ps / 8.2 to 30.6 ps | 48.1 ps / 8.2 to 30.6 ps | met |
+| IR drop, SLVT share, port skew | 1.24%, 6.3%, 26.7 ps | 0.89%, 6.3%, 20.9 ps | 0.89%, 3.0%, 20.9 ps | met |
+| stage spread | 64.9 ps | 128.0 ps | 76.9 ps | met (at most 100 ps) |
+| placed cells, wire length | 68,803, 591,968 um | 61,252, 470,962 um | unchanged | |
 
 ## Closed and open
 
@@ -89,38 +91,24 @@ needed, without giving away margin. Three of its targets are missed by small amo
 | Releases 1.0 and 1.1 | made: commits `df33539` (run r16) and `5f77ba9` (run r19), each SIGNOFF PASS with `--record` and with `--release` |
 | Open items moved to `tb/pending` (issue 16, part 0) | closed: `signoff/pending` removed, the sign-off reads `tb/pending` beside the locked testbench |
 | Read path placed by design (part 1) | closed: pair selects and write-data drivers held during global placement, `make check-read-path` with a fault case, picture and run record r20 |
-| Buffers by cause (part 2) | closed: 21,589 to 14,037 buffers and inverters by `make buffer-account`; the 10,037 of the repair inside timing-driven placement and the 6,875 gain-based buffers before it are gone at their cause, hold buffers on scan stitches 3,816 to 1,538 |
+| Buffers by cause (part 2) | closed: 21,589 to 14,037 buffers and inverters by `make buffer-account`; the 10,037 of the repair inside timing-driven placement and the 6,875 gain-based buffers before it are gone at their cause, hold buffers on scan stitches 3,816 to 1,538 (run r26); run r30's account counts the same 14,037, drawing 8.53 mW against 8.66 mW |
 | Scan order by leaf net (part 2) | closed: the tree stage orders each chain one leaf net at a time, stitches between leaf nets 3,128 to 462, `make check-scan-cts` |
-| Power (part 3) | open: 71.21 mW against at most 71.2 mW, after three attempts (below) |
-| No margin given away (part 4) | open: setup +2.2 ps against +4.2 ps after three attempts; stage spread 128.0 ps against 100 ps; every other figure of release 1.1 holds |
-| Release 1.2 | made: commit `335debd`, run r27, SIGNOFF PASS with `--record` and with `--release` |
+| Power (part 3) | closed: 70.83 mW on the workload against at most 71.2 mW (run r30), by the threshold-voltage stage; release 1.2 had 71.21 mW |
+| No margin given away (part 4) | closed: setup +10.0 ps against +4.2 ps and stage spread 76.9 ps against 100 ps (run r30); every other figure of release 1.1 holds |
+| Release 1.2 | made: commit `335debd`, run r27, SIGNOFF PASS with `--record` and with `--release`, three targets missed |
+| Release 1.2.1 | made: commit `96fe2ac`, run r30, SIGNOFF PASS with `--record` and with `--release`, every target met |
 
-Open items, each in [tb/pending](tb/pending) with its reason:
+[tb/pending](tb/pending) is empty. After run r27 it held release 1.2's three missed targets (power, setup
+and stage spread). The threshold-voltage stage met them in run r29 and the release run r30, and the rows
+were removed in `8171717`. How each was approached before that is in `runs/r26.rst` to
+`runs/r29.rst`: buffering on placed wires, the balance in front of the early drivers and the hold repairs
+took release 1.2 from 73.88 to 71.21 mW, and setup margin at global route and more ECO rounds left setup
+at +2.2 ps, because the ECO can only size and swap pins on the routed database.
 
-* Power: 71.21 mW on the workload, 0.01 mW over the target of 71.2 mW (10% off the 27.3 mW outside the
-  SRAMs). Taken: buffering on placed wires instead of gain-based trees (-1.5 mW in the buffers), the
-  balance by a BUFx2 in front of each early driver (clock tree 5.73 to 4.69 mW), delay cells and the scan
-  order in the hold repairs (hold buffers 0.45 to about 0.15 mW). Tried and not taken: power recovery
-  after placement (-0.12 mW on the account's estimate, setup TNS -23 to -349 ps) and buffers of the write
-  data in the channels (-0.08 mW). What remains is mostly the registers' own clock power (6.3 mW) and the
-  clock tree (4.7 mW).
-* Setup at the slow corner: +2.2 ps against release 1.1's +4.2 ps. The worst paths run from `init_tap`
-  and `u2_accumulator` into `v1_square`: they launch from gated trees whose leaves come up to 57 ps after
-  the capturing registers', and carry an AOI21x1, the largest AOI21 of the library, into 13.9 fF of wire,
-  where the ECO can only size and swap pins. Tried: 5 ps of setup margin at global route before and
-  after its hold repair (run r23, -1.9 ps), five ECO rounds judged against their 5 ps margin (run r25,
-  the fifth round's pin swap ended at -0.0 ps), and keeping the best round (run r26, +2.2 ps).
-* Stage balance: 128.0 ps of spread, E2 at +130.3 ps against V1 at +2.2 ps. The estimate now sits
-  compact at the centre, so its second stage gained 59 ps over release 1.1 while V1 holds the block's
-  worst path. Not attempted in this release: the cure is V1's path above, or a power recovery that gives
-  E2's slack back.
-* The trunk rule of amendment A2 (double width and spacing on the clock trunk) is not applied: the tree
-  builder's own rule stopped the repair with ODB-0445, and a rule applied after the repair stopped the
-  global router with GRT-0228 (run r9). The tree meets its targets without it.
-
-The three rows of `tb/pending` were added after run r27, whose checkout had the list empty; they name the
-project's own targets, which no sign-off check covers, so `signoff run --release` judged the release with
-no open item.
+One item of the plan stays open outside `tb/pending`: the trunk rule of amendment A2 (double width and
+spacing on the clock trunk) is not applied. The tree builder's own rule stopped the repair with ODB-0445,
+and a rule applied after the repair stopped the global router with GRT-0228 (run r9). The tree meets its
+targets without it.
 
 Weaknesses found and not mended:
 
@@ -132,11 +120,21 @@ Weaknesses found and not mended:
   middle of the row (19 pins over the slew limit before the ECO, up to 381 ps against 320).
 * The ECO repairs setup by sizing and pin swaps only: on a routed database the resizer has no global
   routes to rebuffer from (RSZ-0074). Its rounds swung between -0.0 and +2.5 ps in run r26.
+* The threshold-voltage stage times each swap through the cell and its drivers only. A register's lighter
+  clock pin moves the arrivals of its leaf, which only the stage's closing figures of worst setup and hold
+  judge. It times the slow and fast corners; the typical corner is left to the sign-off (+24.2 ps of hold
+  in run r30). Its 8 ps setup target and 40 ps floor were set once, from the sign-off's agreement with the
+  ECO's extraction and the stage spread, and no other values were run.
+* The stage's closing test (no slew or capacitance violation, worst setup and hold not under where they
+  were or their marks) is seen to fail only on its hold limit: `make check-vt-stage-fault` moved 2 cells
+  of the 20 worst hold paths to SLVT, and hold fell from +15.0 to +14.2 ps (run r30's build). Its swaps
+  are timed one at a time, so the stage takes 11 to 21 minutes at any thread count, and its fault case as
+  long.
 * The read path's 30 ps at placement on the mapping stage comes from 35 ps of extra setup uncertainty on
   the read path's registers during the placement repair: the stage is 20 cells of logic, and placement
   alone gained 3 ps there.
 * The check of the read path judges only the column east of bank 7; centroids and distances are printed
-  without limits, and reader cells off the data path (19 of them east of bank 7 in run r27) are counted
+  without limits, and reader cells off the data path (19 of them east of bank 7 in run r30) are counted
   but not judged.
 * One leaf net took a BUFx2 in each of the balance's last three rounds and stayed early (run r23).
 * The flow's two-corner sessions warn that some cells of the fast corner's library lack arcs of the slow
@@ -151,8 +149,9 @@ Weaknesses found and not mended:
 * The clock-gate slew check's fault case moves a gate in a copy of the tree stage's database, with
   estimated parasitics, because a moved gate in the routed database has no extraction.
 * The buffer account finds a cell's step by its name in the stage databases and its class by the first
-  matching rule. Its power leaves out glitches and counts each SRAM with its Liberty view alone. Its
-  activity in run r27's account is the workload SAIF of an earlier build of the same synthesized netlist.
+  matching rule. Its power leaves out glitches and counts each SRAM with its Liberty view alone. In
+  run r30's account the activity is that build's own gate-level workload run; in run r26's it was the SAIF
+  of an earlier build of the same synthesized netlist.
 * The latency check fails only on a path longer than its bound. The scan check finds a reordered chain
   only by comparing with the flow's own chain report.
 * The `handover` run checks the least commit time for two fill situations only, and a one-cycle-early
@@ -190,18 +189,21 @@ committed.
 | `make taps-study` | synthesis at 7, 9 and 11 taps |
 | `make buffer-account` | buffers and inverters of the built stages by the step that added them, with area and workload power; about 26 minutes, most of it the gate-level workload run |
 
-Release 1.2 is built by `make signoff THREADS=12` in a clean checkout of `335debd` with `build/` empty.
-Release 1.1 is built the same way from `5f77ba9` and release 1.0 from `df33539`; the views of each are the
-ones committed in its commit.
+Release 1.2.1 is built by `make signoff THREADS=12` in a clean checkout of `96fe2ac` with `build/` empty.
+Release 1.2 is built the same way from `335debd`, release 1.1 from `5f77ba9` and release 1.0 from
+`df33539`; the views of each are the ones committed in its commit.
 
 | run | what ran | time | load beside it |
 |---|---|---|---|
+| r30 | clean `make signoff THREADS=12` of `96fe2ac` (release 1.2.1) | 126 min | a CI run (`.ci/run`) in its first 12 minutes, the threshold-voltage fault case and the buffer account's workload simulations from minute 83 to 111; otherwise idle, and still slower than run r27 in routing (19 against 9 min) and the ECO (38 against 24) |
 | r27 | clean `make signoff THREADS=12` of `335debd` (release 1.2) | 61 min | run r26's sign-off (`-j 3`) and own checks until minute 27, a CI run (`.ci/run`) from minute 21 to 28; otherwise idle |
 | r19 | clean `make signoff THREADS=12` of `5f77ba9` (release 1.1) | 62 min | run r18's sign-off (`-j 8`) and buffer account in its first 8 minutes, a CI run (`.ci/run`) in minutes 14 to 23; otherwise idle |
 | r16 | clean `make signoff THREADS=12` of `df33539` (release 1.0) | 187 min | sign-off runs of run r14 at 1 to 4 threads |
 | r10 | clean `make signoff THREADS=8` of `c1c27dc`, one ECO round | 180 min | not recorded |
 
-Run r27's stages are in `runs/r27.rst`. `.ci/run` passed in 431 s (7 min 11 s) on a clean checkout of
-`335debd` with an empty `HOME`, at its own thread count (placement
-at 8 threads beside the function checks at `-j 8`), beside run r27's routing at 12 threads and run r26's own
-checks. On release 1.1 it had passed in 502 s, on release 1.0 in 1,672 s.
+Run r30's stages are in `runs/r30.rst`. `.ci/run` passed in 718 s (12 min) on a clean checkout of
+`96fe2ac` with an empty `HOME`, at its own thread count (placement at 8 threads beside the function checks
+at `-j 8`), started with run r30 and beside its synthesis, placement and tree stage at 12 threads. On
+release 1.2 it had passed in 431 s beside run r27's routing, on `8171717` in 278 s beside the ECO of a
+release run of that commit which the machine's restart cut off. On release 1.1 it had passed in 502 s, on
+release 1.0 in 1,672 s.

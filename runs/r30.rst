@@ -106,6 +106,14 @@ Which of the paths' other cells were skipped, and why, was not recorded.
 The test is seen to fail on its hold limit only, not on its slew,
 capacitance or setup limits.
 
+Every fault case
+----------------
+
+``make -k -j 3 checks-faults CHECK_THREADS=4`` ran on the build after the
+release sign-off, in 22 minutes, and each of its 13 fault cases failed on its
+bad input as it must (``runs/r30/checks_faults.txt``), the threshold-voltage
+stage's case among them, with the same figures as above.
+
 Buffer account
 --------------
 

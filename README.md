@@ -29,8 +29,9 @@ block inside), `faults` (none listed) and `record` (written by this run, not com
 --release` on the same build passed too. The committed views and netlist under [handoff/](handoff/) are
 those that run r29 built with the same flow (committed in `8171717`), and the sign-off proved them equal to
 run r30's. `96fe2ac` adds only the fault case of the threshold-voltage stage's closing test. Every own
-check passes. Release 1.2.1 is release 1.2 with a threshold-voltage stage after the ECO, which met the
-three targets that release 1.2 had missed. Earlier releases are described in
+check passes, and each of the 13 fault cases of `make checks-faults` failed on its bad input as it
+must (on run r30's build). Release 1.2.1 is release 1.2 with a threshold-voltage stage after the ECO,
+which met the three targets that release 1.2 had missed. Earlier releases are described in
 [the release notes](doc/release-notes.rst).
 
 | requirement | bound | result (run r30 unless named) | source |

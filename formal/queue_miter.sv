@@ -12,7 +12,7 @@ module queue_miter #(
   input logic                 any_commit_seen,
   input logic [11:0]          any_next_offset,
   input logic [1:0]           any_next_scale,
-  input logic [3:0]           any_fill_sector,
+  input logic [4:0]           any_fill_sector,
   input logic [10:0]          any_fill_word,
   input logic                 any_fill_write,
   input logic [1:0][3:0][6:0] any_arrive_sym,
@@ -35,7 +35,7 @@ module queue_miter #(
   logic                 commit_seen;
   logic [11:0]          next_offset;
   logic [1:0]           next_scale;
-  logic [3:0]           fill_sector;
+  logic [4:0]           fill_sector;
   logic [10:0]          fill_word;
   logic                 fill_write;
   logic [1:0][3:0][6:0] arrive_sym;
@@ -75,9 +75,9 @@ module queue_miter #(
 
   logic             restart;
   logic [1:0]       arrive_valid;
-  logic [3:0]       arrive_sector;
+  logic [4:0]       arrive_sector;
   logic [1:0][13:0] arrive_index;
-  logic [3:0]       sample_sector;
+  logic [4:0]       sample_sector;
   logic             in_sector;
   logic [13:0]      taken;
   logic [3:0]       queue_count;
@@ -120,7 +120,7 @@ module queue_miter #(
   // The reader follows the original queue. Once every output of the two queues is equal in every
   // cycle, a reader that followed the mutated queue would see the same values.
   typedef struct packed {
-    logic [3:0]           sample_sector;
+    logic [4:0]           sample_sector;
     logic                 in_sector;
     logic [13:0]          taken;
     logic [3:0]           queue_count;

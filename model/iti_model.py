@@ -13,6 +13,8 @@ SECTOR_BEATS = 8192
 SECTOR_POSITIONS = 32768
 SECTOR_WORDS = 2048
 QUEUE_PLACES = 12
+SECTOR_BITS = 5                 # sector numbers, compared as signed differences of this width
+SECTOR_MASK = (1 << SECTOR_BITS) - 1
 SCALE_FACTORS = (16, 14, 13, 12)
 LLR_ZERO = (0, 64)
 OKAY = 0
@@ -42,7 +44,7 @@ def _signed(value, bits):
 
 
 def _sector_difference(later, earlier):
-    return _signed(later - earlier, 4)
+    return _signed(later - earlier, SECTOR_BITS)
 
 
 class ItiModel:
@@ -79,6 +81,7 @@ class ItiModel:
         self.core_late = 1
         self.control_sync = [0, 0]
         self.control_late = 1
+        self.control_main_last = 1
 
         # LLR buffer, not reset, with the raw LLR bytes of each word
         self.memory = [[0] * 16 for _ in range(SECTOR_WORDS)]
@@ -137,15 +140,15 @@ class ItiModel:
         self.det_pipe = [(0, 0, 0, 0)] * 3
 
         # Sample side
-        self.sample_sector = 15
+        self.sample_sector = SECTOR_MASK
         self.sample_beats = 0
         self.window_symbols = [0] * self.npos
         self.window_variances = [64] * self.npos
         self.first_window = [None] * (nwin + 1)
         self.queue = []
 
-        # Reader, placed at the end of sector 15 so that its first action is a begin of sector 0
-        self.reader_sector = 15
+        # Reader, placed at the end of the last sector number so that its first action is a begin of sector 0
+        self.reader_sector = SECTOR_MASK
         self.reader_next = self.nent
         self.reader_offset = DEFAULT_OFFSET
         self.reader_scale = DEFAULT_SCALE
@@ -318,8 +321,9 @@ class ItiModel:
     # CORE DOMAIN
 
     def _core_edge(self, inp, early, main, control_main):
-        # Command detection, masked during a control reset; a core reset does not stop it
-        detect = not control_main
+        # Command detection, masked from the second core cycle of a control reset; a core reset does not stop it
+        detect = not (control_main and self.control_main_last)
+        self.control_main_last = control_main
         commit_seen = detect and self.toggle_commit != self.seen_commit
         snapshot_seen = detect and self.toggle_snapshot != self.seen_snapshot
         clear_underrun = detect and self.toggle_clear_underrun != self.seen_clear_underrun
@@ -385,7 +389,7 @@ class ItiModel:
         fill_bank = None
         if skid:
             word = self.fill_word
-            old_sector = (self.fill_sector - 1) & 15
+            old_sector = (self.fill_sector - 1) & SECTOR_MASK
             reader_ahead = _sector_difference(self.reader_sector, old_sector)
             if self.reader_next >= nent:
                 passed = SECTOR_WORDS
@@ -402,16 +406,16 @@ class ItiModel:
         issued = []
         if beat_start and reader_sector == sample_sector:
             # Forced begin keeps the set that the reader has
-            reader_sector = (sample_sector + 1) & 15
+            reader_sector = (sample_sector + 1) & SECTOR_MASK
             reader_next = nwin + 1
         elif commit_seen and not inside and not beat_start:
             restart = 1
             take = 1
-            reader_sector = (sample_sector + 1) & 15
+            reader_sector = (sample_sector + 1) & SECTOR_MASK
             reader_next = 0
         elif reader_next >= nent:
             take = 1
-            reader_sector = (reader_sector + 1) & 15
+            reader_sector = (reader_sector + 1) & SECTOR_MASK
             reader_next = 0
         else:
             started = reader_sector == sample_sector
@@ -473,7 +477,7 @@ class ItiModel:
                 framing_event = 1
             if last or word == SECTOR_WORDS - 1:
                 self.fill_word = 0
-                self.fill_sector = (self.fill_sector + 1) & 15
+                self.fill_sector = (self.fill_sector + 1) & SECTOR_MASK
             else:
                 self.fill_word = word + 1
 
@@ -504,7 +508,7 @@ class ItiModel:
             self.window_variances = new_variances
             self.first_window = [None] * (nwin + 1)
             queue = [entry for entry in queue if entry[0] != sample_sector]
-            sample_sector = (sample_sector + 1) & 15
+            sample_sector = (sample_sector + 1) & SECTOR_MASK
             sample_beats = 1
         else:
             beat_symbols = window_symbols
@@ -539,7 +543,7 @@ class ItiModel:
         else:
             arriving = self.stage_align
             if arriving:
-                next_sector = (sample_sector + 1) & 15
+                next_sector = (sample_sector + 1) & SECTOR_MASK
                 first_untaken = min(sample_beats + nwin, nent)
                 for entry in arriving:
                     sector, index = entry[0], entry[1]

@@ -43,14 +43,22 @@ module iti_core_control #(
   // COMMAND DETECTION
 
   logic detect;
+  logic ctl_rst_last;
   logic commit_detect;
   logic snapshot_detect;
   logic snapshot_act;
   logic clear_underrun_seen;
   logic clear_framing_seen;
 
-  // The toggles clear a core cycle after the copies, so nothing is detected during a control reset
-  assign detect = ~ctl_rst;
+  // The control reset as it was in the previous core cycle
+  always_ff @(posedge clk) begin
+    ctl_rst_last <= ctl_rst;
+  end
+
+  // Detection acts in the first core cycle of a control reset, so that a command written at the control
+  // edge before the reset is seen, and is masked from the second: the copies clear at the first core edge
+  // of the reset and the toggles only at the next control edge.
+  assign detect = ~(ctl_rst & ctl_rst_last);
 
   // A commit seen during a core reset still loads the committed set, which the reader takes after the reset
   assign commit_detect = detect & (commit_toggle ^ commit_copy);

@@ -8,12 +8,12 @@ module iti_fill (
   output logic         fill_tready,
   input  logic         fill_tlast,
   input  logic [127:0] fill_tdata,
-  input  logic [3:0]   reader_sector,
+  input  logic [4:0]   reader_sector,
   input  logic [11:0]  words_passed,
-  input  logic [3:0]   sample_sector,
+  input  logic [4:0]   sample_sector,
   input  logic         write_grant,
   output logic         write_request,
-  output logic [3:0]   fill_sector,
+  output logic [4:0]   fill_sector,
   output logic [10:0]  fill_word,
   output logic [127:0] write_data,
   output logic         framing_event
@@ -91,16 +91,20 @@ module iti_fill (
 
   // SLOT RELEASE
 
-  logic [3:0] slot_sector;
-  logic [3:0] reader_lead;
+  logic [4:0] slot_sector;
+  logic [4:0] reader_lead;
   logic       reader_past;
   logic       sample_past;
+  logic [4:0] sample_lead;
 
-  // The slots still hold the words of the sector before the one being filled
-  assign slot_sector = fill_sector - 4'd1;
+  // The slots still hold the words of the sector before the one being filled. Sector numbers are 5 bits
+  // and compared as signed 5-bit differences: with the fill up to 13 sectors behind the sample side and the
+  // reader a sector ahead of it, the reader leads the slots' sector by at most 15.
+  assign slot_sector = fill_sector - 5'd1;
   assign reader_lead = reader_sector - slot_sector;
-  assign reader_past = (~reader_lead[3] & (reader_lead != 4'd0)) | ((reader_lead == 4'd0) & (words_passed > {1'b0, fill_word}));
-  assign sample_past = 4'(sample_sector - slot_sector) < 4'd8;
+  assign reader_past = (~reader_lead[4] & (reader_lead != 5'd0)) | ((reader_lead == 5'd0) & (words_passed > {1'b0, fill_word}));
+  assign sample_lead = sample_sector - slot_sector;
+  assign sample_past = ~sample_lead[4];
   assign write_request = (count != 2'd0) & reader_past & sample_past;
 
   // WRITE POINTERS
@@ -118,7 +122,7 @@ module iti_fill (
       fill_word <= '0;
     end else if (write_grant) begin
       if (sector_end) begin
-        fill_sector <= fill_sector + 4'd1;
+        fill_sector <= fill_sector + 5'd1;
         fill_word <= '0;
       end else begin
         fill_word <= fill_word + 11'd1;

@@ -28,12 +28,12 @@ module iti_llr_path #(
 
   // FILL
 
-  logic [3:0]   reader_sector;
+  logic [4:0]   reader_sector;
   logic [11:0]  words_passed;
-  logic [3:0]   sample_sector;
+  logic [4:0]   sample_sector;
   logic         write_request;
   logic         write_grant;
-  logic [3:0]   fill_sector;
+  logic [4:0]   fill_sector;
   logic [10:0]  fill_word;
   logic [127:0] write_data;
 
@@ -70,7 +70,7 @@ module iti_llr_path #(
   logic [3:0]       align_shift;
   logic [7:0]       align_inside;
   logic [1:0]       arrive_valid;
-  logic [3:0]       arrive_sector;
+  logic [4:0]       arrive_sector;
   logic [1:0][13:0] arrive_index;
   logic [7:0][1:0]  arrive_scale;
 

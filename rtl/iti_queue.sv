@@ -11,11 +11,11 @@ module iti_queue #(
   input  logic                 beat_start,
   input  logic                 restart,
   input  logic [1:0]           arrive_valid,
-  input  logic [3:0]           arrive_sector,
+  input  logic [4:0]           arrive_sector,
   input  logic [1:0][13:0]     arrive_index,
   input  logic [1:0][3:0][6:0] arrive_sym,
   input  logic [1:0][3:0][6:0] arrive_var,
-  output logic [3:0]           sample_sector,
+  output logic [4:0]           sample_sector,
   output logic                 in_sector,
   output logic [13:0]          taken,
   output logic [3:0]           queue_count,
@@ -51,11 +51,11 @@ module iti_queue #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sample_sector <= 4'd15;
+      sample_sector <= 5'd31;
       in_sector <= 1'b0;
       taken <= ENTRY_END;
     end else if (beat_start) begin
-      sample_sector <= sample_sector + 4'd1;
+      sample_sector <= sample_sector + 5'd1;
       in_sector <= 1'b1;
       taken <= FIRST_QUEUED;
     end else begin
@@ -76,8 +76,8 @@ module iti_queue #(
   logic [1:0] to_next;
 
   assign accept = ~rst & ~restart;
-  assign next_match = (arrive_sector == sample_sector + (beat_start ? 4'd2 : 4'd1));
-  assign current_match = (arrive_sector == sample_sector + (beat_start ? 4'd1 : 4'd0));
+  assign next_match = (arrive_sector == sample_sector + (beat_start ? 5'd2 : 5'd1));
+  assign current_match = (arrive_sector == sample_sector + (beat_start ? 5'd1 : 5'd0));
 
   for (genvar x = 0; x < 2; x++) begin : g_arrival
     logic early;

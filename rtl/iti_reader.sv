@@ -11,14 +11,14 @@ module iti_reader #(
   input  logic [1:0]       next_scale,
   output logic             take,
   output logic             restart,
-  input  logic [3:0]       sample_sector,
+  input  logic [4:0]       sample_sector,
   input  logic             in_sector,
   input  logic [13:0]      taken,
   input  logic [3:0]       queue_count,
-  input  logic [3:0]       fill_sector,
+  input  logic [4:0]       fill_sector,
   input  logic [10:0]      fill_word,
   input  logic             fill_write,
-  output logic [3:0]       reader_sector,
+  output logic [4:0]       reader_sector,
   output logic [11:0]      words_passed,
   output logic             read_low,
   output logic             read_high,
@@ -27,7 +27,7 @@ module iti_reader #(
   output logic [3:0]       align_shift,
   output logic [7:0]       align_inside,
   output logic [1:0]       arrive_valid,
-  output logic [3:0]       arrive_sector,
+  output logic [4:0]       arrive_sector,
   output logic [1:0][13:0] arrive_index,
   output logic [7:0][1:0]  arrive_scale
 );
@@ -64,7 +64,7 @@ module iti_reader #(
 
   // WORDS WRITTEN
 
-  logic [3:0] fill_lead;
+  logic [4:0] fill_lead;
   logic       fill_ahead;
   logic       fill_same;
   logic [3:0] nibble;
@@ -73,9 +73,11 @@ module iti_reader #(
   logic       low_written;
   logic       high_written;
 
+  // Signed 5-bit difference: the fill is at most one sector ahead of the reader and, within the fill port's
+  // limit, at most 14 behind it
   assign fill_lead = fill_sector - reader_sector;
-  assign fill_ahead = ~fill_lead[3] & (fill_lead != 4'd0);
-  assign fill_same = fill_lead == 4'd0;
+  assign fill_ahead = ~fill_lead[4] & (fill_lead != 5'd0);
+  assign fill_same = fill_lead == 5'd0;
 
   // The position register already holds the larger of the next entry and the first entry not taken
   assign nibble = position_low[3:0];
@@ -216,7 +218,7 @@ module iti_reader #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reader_sector <= 4'd15;
+      reader_sector <= 5'd31;
       next_entry <= ENTRY_END;
       position <= ENTRY_END;
       base <= '0;
@@ -225,14 +227,14 @@ module iti_reader #(
       position_high <= 17'd16;
       next_low <= '0;
     end else if (forced_begin) begin
-      reader_sector <= reader_sector + 4'd1;
+      reader_sector <= reader_sector + 5'd1;
       next_entry <= FIRST_QUEUED;
       position <= FIRST_QUEUED;
       position_low <= first_low;
       position_high <= first_low + 17'd16;
       next_low <= first_low;
     end else if (restart | begin_sector) begin
-      reader_sector <= restart ? sample_sector + 4'd1 : reader_sector + 4'd1;
+      reader_sector <= restart ? sample_sector + 5'd1 : reader_sector + 5'd1;
       next_entry <= '0;
       position <= '0;
       base <= new_base;
@@ -275,12 +277,12 @@ module iti_reader #(
 
   // ENTRY PIPELINE
 
-  logic [3:0]  stage1_sector;
+  logic [4:0]  stage1_sector;
   logic [13:0] stage1_index;
   logic [1:0]  stage1_scale;
   logic [3:0]  stage1_shift;
   logic [7:0]  stage1_inside;
-  logic [3:0]  stage2_sector;
+  logic [4:0]  stage2_sector;
   logic [13:0] stage2_index;
   logic [1:0]  stage2_scale;
   logic [3:0]  stage2_shift;

@@ -63,6 +63,7 @@ check-floorplan-fault: place
 
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/shift_timing.mk
 include scripts/gate_slew.mk
 include formal/formal.mk
 include flow/handoff.mk

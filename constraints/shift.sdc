@@ -19,8 +19,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # MODE
 # Shift mode drives both resets straight from the pins, past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode selects scan_in at every scan flop and holds every clock gate open
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the SE pins of the scan flops at 1 and leaves scan_en free at its port. OpenSTA passes
+# no clock edge through a clock gate whose test enable is a constant 1, so a held scan_en leaves the gated
+# banks untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -41,6 +43,9 @@ set_input_delay {*}$control -max 3000 [get_ports {scan_in[7]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$control -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[7]}]
+# scan_en reaches the clock-gate test enables of both domains and is timed against clk
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # CLK INTERFACE
 # Functional ports keep their functional budgets, so that no path is left untimed while the chains shift

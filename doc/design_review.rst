@@ -92,8 +92,11 @@ First review
      - An ICG with its test enable held at 1 passes no edge in OpenSTA, so a
        flow SDC with ``scan_en`` at 1 left gated banks untimed in shift.
      - medium
-     - The flow's SDC leaves ``scan_en`` free; only sign-off's modes hold it.
-     - run r5: sign-off ``shift`` mode at both corners, setup and hold met
+     - Shift mode holds the SE pins of the scan flops at 1 and leaves the
+       gates' test enables free, so every scan flop is timed in shift. The
+       flow's SDC leaves ``scan_en`` free as well.
+     - sign-off ``shift`` mode at both corners, ``make check-shift-timing``
+       and its fault case
    * - R12
      - Cycle counts were ambiguous (4 cycles after the input register against
        a table that showed 3).
@@ -208,8 +211,10 @@ the same way before the specification changed.
        the next sector underran for about 2,200 beats (R6's case again).
      - high
      - The fill wins its bank, and the reader skips a cycle on that bank.
-       The reader loses at most one cycle in four against a margin of two
-       entries a cycle.
+       The fill can hold the reader off each word once. A fill that writes a
+       word in every cycle costs the reader at most one cycle in four, and
+       one that pauses between words up to one in three, against a margin of
+       two entries a cycle.
      - ``sectors`` (its check that only the first beats of a sector after a
        short one underrun), ``workload``
 
@@ -224,8 +229,8 @@ work, in the same way as the plan itself.
   setup slack at the slow corner in run r5). The two selected words and the
   entries' tags are now registered ahead of the shifter, so the entry
   pipeline has three stages (specification, Reader). A case where the reader
-  is not ahead takes one cycle more, and the least commit time becomes 7 core
-  cycles (specification, Least commit time).
+  is not ahead takes one cycle more, which the least commit time includes
+  (specification, Least commit time).
 * A2, clock tree. The core tree uses SLVT buffers, the trunk nets get a
   double-width rule after timing repair, and the SRAM clock pins are balanced
   as ordinary leaves, because the registered read data no longer needs an
@@ -300,11 +305,12 @@ check with a fault put in, the faults of R17, R18 and R19 among them.
      - A restart drops the first-window register with every other prepared
        entry, and the least commit time includes the cycles to refill it.
      - ``handover`` (commits 50 cycles into the gap, start beats at the least
-       commit time and one cycle earlier, with the fill idle and with the
-       fill in the reader's banks). One cycle earlier underruns, the least
-       time does not, and the first beats never show the old window. The
-       least time is 5 core cycles with the fill idle and 7 with it in the
-       reader's banks, as specified. Passes.
+       time and one cycle earlier, with the fill idle and with the fill
+       writing a word in every cycle into the reader's banks). One cycle
+       earlier underruns, the least time does not, and the first beats never
+       show the old window. The least time at TAPS 9 is 5 core cycles with
+       the fill idle and 7 with the fill writing in every cycle, as the
+       specification derives. Passes.
    * - R20
      - The third entry stage moves the boundaries that ``sectors`` and
        ``commit`` aim at, so vectors regenerated from the new model could pass

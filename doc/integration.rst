@@ -390,10 +390,13 @@ Firmware
   write 1 to ``COMMAND`` bit 0. Poll ``COMMAND`` bit 0 until it reads 0 to
   know that the set was taken.
 * A commit made between sectors applies to the next sector. The first start
-  beat must follow the commit's write response by at least the time that the
-  interface specification gives, with the sector's first words filled.
-* A commit made inside a sector applies from the sector after the one that
-  the reader has begun, which is one or two sectors later. No prepared LLR is
+  beat must follow the commit's write response by at least the least commit
+  time of the specification, with the words of the sector's first beats
+  written.
+* A commit made inside a sector stays pending until the reader begins a
+  sector other than by a forced begin, and applies from that sector. The
+  reader begins a sector in this way when it has read a whole sector, so the
+  commit stays pending through a run of short sectors. No prepared LLR is
   dropped.
 * ``STATUS`` bit 0 (underrun) shows that LLR 0 was used for data that the
   reader had not prepared, bit 1 (framing) a ``fill_tlast`` that was not on

@@ -96,7 +96,7 @@ Every input is sampled on the rising edge of its clock. Every ``det_`` and
      - 1
      - ``clk``
      - east
-     - start beat, 4 cycles after ``smp_start``
+     - start beat (``smp_start`` with ``smp_valid``), 4 cycles later
    * - ``det_residual[31:0]``
      - out
      - 32
@@ -215,12 +215,12 @@ AXI4-Lite slave
 The slave handles one write and one read at a time.
 
 * Write. In a cycle with ``axil_awvalid`` and ``axil_wvalid`` both high, no
-  response pending and ``axil_awready`` low, the slave raises
+  response pending (``axil_bvalid`` low) and ``axil_awready`` low, the slave raises
   ``axil_awready`` and ``axil_wready`` together for the next cycle. The
   handshake completes there, the register is written at that edge, and
   ``axil_bvalid`` rises with it, held until ``axil_bready``.
-* Read. In a cycle with ``axil_arvalid`` high, no read data pending and
-  ``axil_arready`` low, the slave raises ``axil_arready`` for the next cycle.
+* Read. In a cycle with ``axil_arvalid`` high, no read data pending
+  (``axil_rvalid`` low) and ``axil_arready`` low, the slave raises ``axil_arready`` for the next cycle.
   The handshake completes there, and ``axil_rdata`` and ``axil_rvalid`` take
   the register's value at that edge, held until ``axil_rready``.
 * A write and a read that complete at the same edge, to one address, return
@@ -328,13 +328,14 @@ Requests that meet
        and no prepared entry is dropped
    * - commit while the sample side is between sectors
      - the reader restarts on the next sector with the new set; the next
-       start beat must follow the commit's write response by at least 7 core
-       cycles, with the sector's first words filled, or the first beats
-       underrun (specification, Least commit time)
+       start beat must follow the commit's write response by at least the
+       least commit time (specification, Least commit time), with the words of
+       the sector's first beats written, or the first beats underrun
    * - start beat of a short sector with a commit held
      - the reader begins the new sector on the set it has, and the commit
-       stays pending until the reader begins the sector after it
-   * - commit in the cycle of a start beat
+       stays pending until the reader begins a sector other than by a forced
+       begin
+   * - commit seen in the cycle after the start beat is at the ports
      - held, as inside a sector
    * - commit in the cycle in which the reader begins a sector
      - the reader takes the new set

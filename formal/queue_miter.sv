@@ -198,16 +198,16 @@ module queue_miter #(
   localparam int PLACES = 12;
   localparam logic [13:0] ENTRY_END = 14'(8192 + NWIN - 1);
 
-  logic [3:0]              next_sector;
+  logic [4:0]              next_sector;
   logic                    reader_next;
   logic                    reader_same;
   logic [NWIN:0]           first_full;
   logic [STAGES-1:0][1:0]  stage_valid;
   logic [STAGES-1:0][1:0]  stage_queue;
-  logic [STAGES-1:0][3:0]  stage_sector;
+  logic [STAGES-1:0][4:0]  stage_sector;
   logic [STAGES-1:0][13:0] stage_index;
 
-  assign next_sector = sample_sector + 4'd1;
+  assign next_sector = sample_sector + 5'd1;
   assign reader_next = u_reader.reader_sector == next_sector;
   assign reader_same = u_reader.reader_sector == sample_sector;
   assign first_full = u_original.first_full;
@@ -232,7 +232,7 @@ module queue_miter #(
       for (int x = 0; x < 2; x++) begin
         logic       valid;
         logic       next_entry;
-        logic [3:0] lag;
+        logic [4:0] lag;
         logic       older_entry0;
 
         valid = stage_valid[k][x];
@@ -251,7 +251,7 @@ module queue_miter #(
         // An entry past the first window always counts against the queue's room
         if (valid && stage_index[k] + 14'(x) > 14'(NWIN) && !stage_queue[k][x]) pipeline_ok = 1'b0;
         // The sample side moves on at most one sector a cycle, and the reader leads it by at most one
-        if (valid && !(stage_sector[k] == next_sector || lag <= 4'(k + 1))) pipeline_ok = 1'b0;
+        if (valid && !(stage_sector[k] == next_sector || lag <= 5'(k + 1))) pipeline_ok = 1'b0;
         if (next_entry && !reader_next) pipeline_ok = 1'b0;
         // A first-window entry of the next sector never overtakes its entry 0
         if (next_entry && stage_index[k] + 14'(x) >= 14'd1 && stage_index[k] + 14'(x) <= 14'(NWIN)

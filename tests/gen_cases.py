@@ -20,6 +20,7 @@ NWIN = (TAPS + 6) // 4
 SECTOR_BEATS = 8192
 SECTOR_SAMPLES = 4 * SECTOR_BEATS
 SECTOR_WORDS = 2048
+SECTOR_NUMBERS = 32         # sector numbers are 5 bits
 RESET_CYCLES = 10
 FIRST_CHECKED = 8           # both domains have left their power-on state by this cycle
 LOOP_BEATS = 48             # directed head of every sector of the loop run, as the testbench expects
@@ -497,7 +498,7 @@ class Scenario:
 
     def wait_fill(self, sector):
         """Run until the fill has moved on to the given sector."""
-        self.run_until(lambda: self.model.sector_state()["fill_sector"] == sector % 16)
+        self.run_until(lambda: self.model.sector_state()["fill_sector"] == sector % SECTOR_NUMBERS)
 
     def send_fill(self, words):
         self.fill.words.extend(words)
@@ -561,7 +562,7 @@ def firmware_snapshot(scenario, note):
 
 def begin_cycle(scenario, sector):
     """Core cycle in which the reader begins the given sector, looking ahead."""
-    return scenario.probe_cycle(lambda model: model.sector_state()["reader_sector"] == sector % 16)
+    return scenario.probe_cycle(lambda model: model.sector_state()["reader_sector"] == sector % SECTOR_NUMBERS)
 
 
 def commit_seen_at(scenario, target, latency):
@@ -979,6 +980,8 @@ def underrun(scenario):
 
     underrun_first_issue(scenario, sector)
     underrun_reader_timing(scenario)
+    underrun_fill_lag(scenario)
+    underrun_fill_limit(scenario)
     scenario.finish()
 
 
@@ -1063,7 +1066,7 @@ def underrun_reader_timing(scenario):
     scenario.wait(clear)
     scenario.run(4)
     state = scenario.model.sector_state()
-    if state["reader_sector"] != (state["sample_sector"] + 1) % 16 or state["first_window"] != NWIN + 1:
+    if state["reader_sector"] != (state["sample_sector"] + 1) % SECTOR_NUMBERS or state["first_window"] != NWIN + 1:
         scenario.problems.append("the reader had not begun the next sector while the last word was missing")
     scenario.send_beats(third.beats(12))
     scenario.wait_samples()
@@ -1076,6 +1079,99 @@ def underrun_reader_timing(scenario):
     scenario.wait_samples()
     scenario.run(8)
     scenario.expect(scenario.read(STATUS), 0, note="no underrun once the fill resumed")
+
+
+def short_sector_beats(rng, sector):
+    return sector.beats(1 + rng.randint(30, 100))
+
+
+def own_samples(scenario, first, beats, note):
+    """Output beats from index first must equal their samples, as a window of LLR 0 gives."""
+    outputs = scenario.detected[first:first + len(beats)]
+    if len(outputs) != len(beats):
+        scenario.problems.append(f"{note}: {len(outputs)} output beats for {len(beats)} sent")
+    wrong = sum(residual != data for (_, _, residual), (data, _) in zip(outputs, beats))
+    if wrong:
+        scenario.problems.append(f"{note}: {wrong} of {len(beats)} beats were cancelled with LLRs not yet written")
+
+
+def fill_rate(scenario, start, accepted, note):
+    """The fill must have taken a word in every cycle since start but the first two."""
+    taken = scenario.fill.accepted - accepted
+    if taken < scenario.cycle - start - 2:
+        scenario.problems.append(f"{note}: the fill took {taken} words in {scenario.cycle - start} cycles")
+
+
+def short_sectors_unfilled(scenario, offset, count, made):
+    """Core reset, a commit of the offset, and count short sectors with the fill idle, from made sectors of that
+    offset. Returns the sectors, the index of the first output beat and the beats sent."""
+    rng = scenario.random
+    scenario.core_reset()
+    commit = scenario.configure(offset, 1, 4, learned_taps())
+    scenario.wait(commit)
+    scenario.run(20)
+    sectors = [realistic_sector(rng, offset) for _ in range(made)]
+    first = len(scenario.detected)
+    beats = []
+    for index in range(count):
+        beats += short_sector_beats(rng, sectors[index % made])
+    scenario.send_beats(beats)
+    scenario.wait_samples()
+    return sectors, first, beats
+
+
+def underrun_fill_lag(scenario):
+    # Eight short sectors with the fill idle leave it 7 sectors behind, and two more pass while the fill offers
+    # sectors 0 and 1, so none of the ten has its LLRs written
+    sectors, first, beats = short_sectors_unfilled(scenario, 15, 8, 2)
+    start, accepted = scenario.cycle, scenario.fill.accepted
+    scenario.send_fill(sectors[0].words())
+    scenario.send_fill(sectors[1].words())
+    later = short_sector_beats(scenario.random, sectors[1]) + short_sector_beats(scenario.random, sectors[0])
+    scenario.send_beats(later)
+    scenario.wait_samples()
+    scenario.run(8)
+    fill_rate(scenario, start, accepted, "fill 7 sectors behind")
+    own_samples(scenario, first, beats + later, "fill 7 to 9 sectors behind")
+    scenario.core_reset()
+
+
+def underrun_fill_limit(scenario):
+    # Thirteen short sectors and a sector that ends at beat 8,188, by which the reader has begun the next
+    # sector, leave the fill at the limit of 13 sectors behind with the reader 14 ahead of it
+    sectors, first, beats = short_sectors_unfilled(scenario, 120, 13, 15)
+    last = sectors[13].beats(8188)
+    scenario.send_beats(last)
+    scenario.wait_samples()
+    scenario.run(8)
+    state = scenario.model.sector_state()
+    if (state["sample_sector"], state["reader_sector"], state["fill_sector"]) != (13, 14, 0):
+        scenario.problems.append(f"fill at the limit: sample side on {state['sample_sector']}, reader on "
+                                 f"{state['reader_sector']}, fill on {state['fill_sector']}")
+    own_samples(scenario, first, beats + last, "fill up to 13 sectors behind")
+
+    # The fill catches up at a word a cycle, and the next sector runs on its own LLRs
+    start, accepted = scenario.cycle, scenario.fill.accepted
+    for sector in sectors:
+        scenario.send_fill(sector.words())
+    scenario.run_until(lambda: scenario.model.sector_state()["fill_sector"] == 14
+                       and scenario.model.sector_state()["fill_word"] >= 200)
+    fill_rate(scenario, start, accepted, "fill 13 sectors behind")
+    scenario.write(STATUS, UNDERRUN)
+    scenario.wait_idle()
+    first = len(scenario.detected)
+    scenario.send_beats(sectors[14].beats(2000))
+    scenario.wait_samples()
+    scenario.run(8)
+    scenario.expect(scenario.read(STATUS), 0, note="sector after the fill caught up")
+    sample_power = sum(signed(data >> (8 * lane), 8) ** 2 for data, _ in sectors[14].beats(2000)
+                       for lane in range(4)) / 8000
+    residual = scenario.residual_power(first, 2000)
+    if residual > 0.7 * sample_power:
+        scenario.problems.append(f"sector after the fill caught up: residual power {residual:.0f} against "
+                                 f"{sample_power:.0f} of the samples")
+    print(f"  fill 13 sectors behind caught up, residual power {residual:.0f} against {sample_power:.0f}")
+    scenario.wait_idle()
 
 
 def framing(scenario):
@@ -1266,6 +1362,7 @@ def reset_ctl(scenario):
     scenario.expect(scenario.read(COMMAND), COMMIT, note="commit after the control reset is held")
     scenario.wait_samples()
     scenario.run(8)
+    reset_ctl_edge_commands(scenario)
     scenario.finish()
     expected = {TAP_COUNT: TAPS, COMMAND: 0, STATUS: 0, OFFSET: 0, SCALE: 0, STEP: 4}
     for tap in range(TAPS):
@@ -1274,6 +1371,84 @@ def reset_ctl(scenario):
     for address, value in expected.items():
         if values[address].value != value:
             scenario.problems.append(f"register {address:#04x} reads {values[address].value:#x} after a control reset")
+
+
+def write_at_reset_edge(scenario, address, data, edge=3, low=12):
+    """Write whose handshake completes at the given control edge of a control reset, counted from the first
+    control edge after ctl_rst_n falls. The pin is held low for low core cycles. How far the pin falls ahead
+    of the write is found on copies of the model."""
+    scenario.wait_idle()
+    scenario.run_to_even()
+
+    def start(run, ahead):
+        run.ctl_rst_n = 0
+        run.run(ahead)
+        access = run.write(address, data)
+        run.run(low - ahead)
+        return access
+
+    for ahead in range(low):
+        probe = scenario.clone()
+        fall = probe.cycle
+        access = start(probe, ahead)
+        first_edge = fall + 1 + (fall + 1) % 2
+        if access.accepted is not None and (access.accepted - first_edge) // 2 + 1 == edge:
+            break
+    else:
+        raise RuntimeError(f"no write completes at control edge {edge}")
+    access = start(scenario, ahead)
+    scenario.ctl_rst_n = 1
+    scenario.lite.control_reset()
+    scenario.run(30)
+    return access
+
+
+def reset_ctl_edge_commands(scenario):
+    rng = scenario.random
+    taps = learned_taps()
+    scenario.core_reset()
+    scenario.run(10)
+    old, new = realistic_sector(rng, 15), realistic_sector(rng, 40)
+    scenario.send_fill(old.words())
+    scenario.send_fill(new.words())
+    scenario.send_beats(old.beats())
+    scenario.send_beats(new.beats(300))
+
+    # A commit written at control edge 3 is held and taken when the reader begins the next sector
+    sent = scenario.samples.beats
+    scenario.run_until(lambda: scenario.samples.beats >= sent + 1000)
+    scenario.configure(40, 2, 3, [initial_tap(value) for value in range(-4, TAPS - 4)], commit=False)
+    write_at_reset_edge(scenario, COMMAND, COMMIT)
+    scenario.expect(scenario.read(COMMAND), COMMIT, note="commit at control edge 3 is held")
+    scenario.wait_idle()
+    if scenario.model.committed[0] != 40:
+        scenario.problems.append("commit at control edge 3 did not load the committed set")
+    scenario.wait_samples()
+    scenario.run(8)
+    scenario.expect(scenario.read(COMMAND), 0, note="commit at control edge 3 taken")
+    scenario.wait_idle()
+    if (scenario.model.reader_offset, scenario.model.taken_step) != (40, 3):
+        scenario.problems.append("the sector after the reader's begin does not run on the set committed at edge 3")
+
+    # Clears and a snapshot written at control edge 3 act. A start beat with no LLRs sets the underrun flag
+    # and an early fill_tlast the framing flag.
+    scenario.core_reset()
+    scenario.run(10)
+    scenario.send_beats(old.beats(10))
+    scenario.wait_samples()
+    scenario.send_fill(old.words(last_word=15))
+    scenario.run(40)
+    scenario.expect(scenario.read(STATUS), UNDERRUN | FRAMING, note="both flags set")
+    write_at_reset_edge(scenario, STATUS, UNDERRUN | FRAMING)
+    scenario.expect(scenario.read(STATUS), 0, note="clears at control edge 3")
+    write_at_reset_edge(scenario, COMMAND, SNAPSHOT)
+    live = scenario.model.live_taps()
+    reads = [scenario.read(SNAP_TAP + 4 * tap) for tap in range(TAPS)]
+    for tap, read in enumerate(reads):
+        scenario.expect(read, live[tap], note="snapshot at control edge 3")
+    if not any(live):
+        scenario.problems.append("the live taps are zero, so the snapshot at control edge 3 shows nothing")
+    scenario.wait_idle()
 
 
 REGISTER_FIELDS = [(OFFSET, 0xFFF), (SCALE, 0x3), (STEP, 0x7)] + [(INIT_TAP + 4 * tap, 0xFFFF) for tap in range(TAPS)]
@@ -1396,12 +1571,13 @@ class Setting:
 
 
 def specified_commit_time():
-    """Least time from a commit's write response to the first start beat, as the specification states it."""
+    """Least time from a commit's write response to the first start beat with a fill that writes a word in every
+    cycle, at TAPS 7 to 9, as the specification derives it."""
     text = (ROOT / "doc" / "specification.rst").read_text()
-    words = "follow the commit's write response by at least".split()
-    match = re.search(r"\s+".join(words) + r"\s+(\d+)\s+core\s+cycles", text)
+    words = "passes the banks of the first entries".split() + [".*?"] + "start beat in cycle".split()
+    match = re.search(r"\s+".join(words) + r"\s+(\d+)\s+at\s+TAPS\s+7\s+to\s+9", text, re.DOTALL)
     if match is None:
-        raise RuntimeError("the specification's Control section gives no least commit time")
+        raise RuntimeError("the specification's Least commit time gives no figure for a fill that writes every cycle")
     return int(match.group(1))
 
 
@@ -1632,8 +1808,8 @@ def handover(scenario):
 
     # COMMITS BETWEEN SECTORS
     # Each follows a full sector whose successor already has its first window, prepared with the old set. The
-    # cases come in pairs one cycle apart, the first with the fill idle and the second with the fill in the
-    # reader's banks, which the specified least commit time allows for.
+    # cases come in pairs one cycle apart, the first with the fill idle and the second with the fill writing a
+    # word in every cycle into the reader's banks, with the least time that the specification derives for it.
     gap_cases = []
     for index in range(gap_first, len(plan)):
         case = index - gap_first
@@ -1715,7 +1891,7 @@ def handover_checks(run, old_set, new_set, gap_first, gap_cases, specified):
         if ahead:
             if after["reader_sector"] != before["reader_sector"] or after["reader_next"] < before["reader_next"]:
                 run.problem(f"short by {shortness}: the start beat moved a reader already on the new sector")
-            if before["fill_sector"] != (after["sample_sector"] + 1) & 15:
+            if before["fill_sector"] != (after["sample_sector"] + 1) % SECTOR_NUMBERS:
                 run.problem(f"short by {shortness}: the fill was not waiting on the slots of the reader's sector")
         elif after["reader_next"] != NWIN + 1:
             run.problem(f"short by {shortness}: a reader on the old sector was not moved to entry NWIN + 1")
@@ -1738,7 +1914,7 @@ def handover_checks(run, old_set, new_set, gap_first, gap_cases, specified):
             run.problem(f"commit {delay} cycles ahead: never seen by the core")
             continue
         before, after = commit[2], commit[3]
-        if before["sample_beats"] < SECTOR_BEATS or before["reader_sector"] != (before["sample_sector"] + 1) & 15:
+        if before["sample_beats"] < SECTOR_BEATS or before["reader_sector"] != (before["sample_sector"] + 1) % SECTOR_NUMBERS:
             run.problem(f"commit {delay} cycles ahead: not between sectors with the reader on the next one")
         if before["first_window"] != NWIN + 1 or before["reader_set"] != old.reader_set():
             run.problem(f"commit {delay} cycles ahead: the first window was not prepared with the old set")

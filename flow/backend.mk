@@ -7,7 +7,7 @@ BACKEND_TCL := flow/settings.tcl flow/report.tcl flow/timing.tcl constraints/fun
 CTS_INPUTS := flow/cts.tcl $(BACKEND_TCL) $(DESIGN_DIR)/place.sha256
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/cts.sha256
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_TCL) $(DESIGN_DIR)/global_route.sha256
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/backend.mk $(BACKEND_TCL) $(DESIGN_DIR)/route.sha256
+ECO_INPUTS := flow/eco.tcl flow/eco_reroute.tcl flow/eco_output.tcl flow/extract.tcl flow/backend.mk $(BACKEND_TCL) $(DESIGN_DIR)/route.sha256
 VT_INPUTS := flow/vt.tcl flow/extract.tcl $(BACKEND_TCL) $(DESIGN_DIR)/eco.sha256
 FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/final_report.tcl flow/stream.py flow/picture.py \
   $(BACKEND_TCL) $(DESIGN_DIR)/vt.sha256

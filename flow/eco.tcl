@@ -4,6 +4,7 @@ set sdc_file constraints/func.sdc
 source flow/settings.tcl
 source flow/report.tcl
 source flow/timing.tcl
+source flow/eco_output.tcl
 # The ECO runs in rounds, each in a session of its own: the first on the routed database, each later one on
 # the previous round's result with its new nets extracted. While a round repairs, the nets that it creates
 # have only estimated parasitics; in run r11 a slew buffer's new net came out of routing at 33 fF and cost
@@ -177,26 +178,17 @@ dict for {name net} $nets {
 }
 puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_$eco_out.rpt
-# An ECO's detailed route can stop with DRT-1231 (a pin without an access point) on nets that were not
-# touched. The router is then run once more with the wires of every signal net removed and the global
-# routes kept; any other error, or a second one, ends the stage.
+# An ECO's detailed route can stop with DRT-1231 (a pin without an access point) on nets that it did not
+# touch. Every signal net is then routed again from its global route, in a session of its own
+# (eco_reroute.tcl): a second detailed_route in the session of the failed one stalled at 198 violations
+# (run r31), and the same reroute in a new session ended with none.
+write_db $design_dir/${eco_out}_unrouted.odb
 if {[catch {detailed_route -output_drc $design_dir/reports/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   if {![string match "*DRT-1231*" $message]} {
     error $message
   }
-  puts "ECO detailed route stopped with DRT-1231, routing every signal net again: $message"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-  }
-  detailed_route -output_drc $design_dir/reports/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "ECO detailed route stopped with DRT-1231, routing every signal net again in a new session: $message"
+  exec openroad -no_init -exit flow/eco_reroute.tcl >@ stdout 2>@ stderr
+  exit
 }
-set violations [drt::detailed_route_num_drvs]
-puts "ECO detailed route violations: $violations"
-if {$violations > 0} {
-  write_db $design_dir/${eco_out}_violations.odb
-  error "the ECO's detailed route left $violations violations, see $design_dir/reports/${eco_out}_drc.rpt"
-}
-
-# OUTPUT
-write_db $design_dir/$eco_out.odb
+write_routed $eco_out

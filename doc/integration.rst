@@ -316,9 +316,11 @@ pins can then be released in either order.
 The fill sender must share the core reset. A sender that is not reset with
 the core leaves the first sector after the reset misframed, the framing flag
 sets, and the next word after a ``fill_tlast`` starts a sector again. The
-AXI4-Lite master must share ``ctl_rst_n``, as AXI4 requires. A write accepted
-in the cycle before the control reset applies is done, but its response is
-dropped by the reset.
+fill may fall at most 13 sectors behind the sample side (specification, Fill
+port). Further behind, the sector comparisons wrap, and the fill can stall or
+the reader can use the LLRs of an earlier sector. The AXI4-Lite master must
+share ``ctl_rst_n``, as AXI4 requires. A write accepted in the cycle before
+the control reset applies is done, but its response is dropped by the reset.
 
 Test
 ----

@@ -93,7 +93,9 @@ proc cell_timing {outputs data} {
   return [list $setup $hold $slew]
 }
 
-# The cells that drive a cell's data inputs see its input capacitance change with the flavor
+# The cells that drive a cell's data inputs see its input capacitance change with the flavor. A lighter load
+# speeds the driver up, which costs hold on the driver's other loads: in run r32 an AND4 moved to RVT took
+# 0.14 ps of hold from a scan stitch that its driving register also fed, and the closing test refused the stage.
 proc driver_pins {inst_name} {
   set drivers {}
   foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
@@ -104,10 +106,10 @@ proc driver_pins {inst_name} {
   }
   return $drivers
 }
-proc worst_setup {pins} {
+proc worst_slack {pins property} {
   set worst 1e30
   foreach pin $pins {
-    set worst [expr {min($worst, [get_property $pin slack_max])}]
+    set worst [expr {min($worst, [get_property $pin $property])}]
   }
   return $worst
 }
@@ -122,7 +124,7 @@ puts [format "Before the swaps: worst setup slack %.1f ps, worst hold slack %.1f
 # SETUP
 # Cells on the paths under the setup target move to a faster flavor, one step at a time. A swap stays only
 # if it raises the setup slack through the cell, keeps the hold slack through it over the flow's 15 ps
-# margin, and leaves the cells that drive it no worse than the target. The sign-off read the same worst
+# margin, and leaves the cells that drive it no worse than the target in setup and than the margin in hold. The sign-off read the same worst
 # setup slack as the ECO's extraction in run r27 (+2.2 ps), so 8 ps here leaves about 4 ps for the filler
 # and the final extraction.
 set setup_target 8
@@ -149,14 +151,16 @@ for {set round 1} {$round <= 20} {incr round} {
     lassign $candidate base flavor outputs data
     if {$flavor eq "SL" || [llength $data]} continue
     set drivers [driver_pins $name]
-    set drivers_before [worst_setup $drivers]
+    set drivers_before [worst_slack $drivers slack_max]
+    set drivers_hold [worst_slack $drivers slack_min]
     lassign [cell_timing $outputs {}] setup hold
     set old [[$inst getMaster] getName]
     replace_cell [get_cells $name] ${base}_ASAP7_75t_[dict get $faster $flavor]
     lassign [cell_timing $outputs {}] setup_after hold_after
-    set drivers_after [worst_setup $drivers]
+    set drivers_after [worst_slack $drivers slack_max]
     if {$setup_after > $setup + 0.1 && $hold_after >= $hold_margin \
-        && $drivers_after >= min($drivers_before, $setup_target)} {
+        && $drivers_after >= min($drivers_before, $setup_target) \
+        && [worst_slack $drivers slack_min] >= min($drivers_hold, $hold_margin)} {
       incr kept
     } else {
       replace_cell [get_cells $name] $old
@@ -173,8 +177,8 @@ for {set round 1} {$round <= 20} {incr round} {
 # Every other cell and register whose paths keep at least 40 ps of setup slack moves to a slower flavor, so
 # that the fast stages come nearer the others (stage balance) and the cells switch and leak less. The cells
 # are taken from the most slack down, so that the slack is spent where there is most of it. A swap stays
-# only if the setup slack through the cell and through the cells that drive it stays over the floor, and a
-# register's hold slack stays over the hold margin or where it was. In run r28 no combinational cell of the
+# only if the setup slack through the cell and through the cells that drive it stays over the floor, and the
+# hold slack through its drivers and a register's own hold slack stay over the hold margin or where they were. In run r28 no combinational cell of the
 # second estimate stage could move, because synthesis had mapped them all to RVT, while an RVT register
 # launches 28 ps later and needs 12 ps more setup time than an LVT one at the slow corner.
 set recovery_floor 40
@@ -195,14 +199,16 @@ set recovered {SL 0 L 0 register 0}
 foreach candidate $candidates {
   lassign $candidate name base flavor outputs data setup hold
   set drivers [driver_pins $name]
-  set drivers_before [worst_setup $drivers]
+  set drivers_before [worst_slack $drivers slack_max]
+  set drivers_hold [worst_slack $drivers slack_min]
   # From SLVT the RVT cell is tried first, then the LVT one
   foreach target [expr {$flavor eq "SL" ? {R L} : {R}}] {
     replace_cell [get_cells $name] ${base}_ASAP7_75t_$target
     lassign [cell_timing $outputs $data] setup_after hold_after slew_after
     if {$setup_after >= $recovery_floor && $slew_after <= $slew_ceiling \
         && (![llength $data] || $hold_after >= min($hold, $hold_margin)) \
-        && [worst_setup $drivers] >= min($drivers_before, $recovery_floor)} {
+        && [worst_slack $drivers slack_max] >= min($drivers_before, $recovery_floor) \
+        && [worst_slack $drivers slack_min] >= min($drivers_hold, $hold_margin)} {
       dict incr recovered [expr {[llength $data] ? "register" : $flavor}]
       break
     }

@@ -77,44 +77,6 @@ foreach d $d_pins {
   }
 }
 
-# SETUP AND HOLD CHECKS
-# One path end per endpoint and path group. A D pin also ends paths of the reset bound, so only check ends count.
-proc checked {pins side} {
-  set found {}
-  foreach end [find_timing_paths -to $pins -path_delay $side -group_path_count [expr {2 * [llength $pins]}] \
-      -endpoint_path_count 1] {
-    if {[$end is_check]} {
-      dict set found [get_full_name [$end pin]] 1
-    }
-  }
-  return $found
-}
-
-puts [format "%-10s %8s %8s %8s" check timed constant untimed]
-foreach {pin_name pins} [list SI $si_pins D $d_pins] {
-  foreach {side label} {max setup min hold} {
-    set timed [checked $pins $side]
-    set untimed {}
-    set constant 0
-    foreach pin $pins {
-      set name [get_full_name $pin]
-      if {[dict exists $timed $name]} continue
-      if {[dict exists $tied $name]} {
-        incr constant
-      } else {
-        lappend untimed $pin
-      }
-    }
-    puts [format "%-10s %8d %8d %8d" "$pin_name $label" [dict size $timed] $constant [llength $untimed]]
-    if {[dict size $timed] + $constant + [llength $untimed] != $flops} {
-      puts "FAIL $pin_name $label: [dict size $timed] timed, $constant constant and [llength $untimed] untimed add up to no $flops"
-      incr failures
-    } elseif {[llength $untimed]} {
-      fail "$pin_name $label" "[llength $untimed] of $flops scan flops have no $label check" $untimed
-    }
-  }
-}
-
 # RESET BOUND
 # Every scan D pin that the reset ports reach in this mode must end a path of their max-delay bound
 set reset_ports [get_ports {rst_n ctl_rst_n}]
@@ -149,9 +111,54 @@ if {!$reached} {
   fail "reset bound" "[llength $unbounded] of $reached scan D pins in the fan-out of the resets end no bounded path" $unbounded
 }
 
+# SETUP AND HOLD CHECKS
+# One path end per endpoint and path group. A D pin also ends paths of the reset bound, so only check ends count.
+proc checked {pins side} {
+  set found {}
+  foreach end [find_timing_paths -to $pins -path_delay $side -group_path_count [expr {2 * [llength $pins]}] \
+      -endpoint_path_count 1] {
+    if {[$end is_check]} {
+      dict set found [get_full_name [$end pin]] 1
+    }
+  }
+  return $found
+}
+
+# A D pin that only the reset ports reach has the reset bound and no clocked check: with test_mode high the
+# control reset goes from its pin to the register that keeps its last value (u_core_control.ctl_rst_last)
+puts [format "%-10s %8s %8s %8s %8s" check timed constant reset untimed]
+foreach {pin_name pins} [list SI $si_pins D $d_pins] {
+  foreach {side label} {max setup min hold} {
+    set timed [checked $pins $side]
+    set untimed {}
+    set constant 0
+    set reset_only 0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[dict exists $timed $name]} continue
+      if {[dict exists $tied $name]} {
+        incr constant
+      } elseif {$pin_name eq "D" && [dict exists $bounded $name]} {
+        incr reset_only
+      } else {
+        lappend untimed $pin
+      }
+    }
+    puts [format "%-10s %8d %8d %8d %8d" "$pin_name $label" [dict size $timed] $constant $reset_only [llength $untimed]]
+    if {[dict size $timed] + $constant + $reset_only + [llength $untimed] != $flops} {
+      puts "FAIL $pin_name $label: [dict size $timed] timed, $constant constant, $reset_only reset only and\
+        [llength $untimed] untimed add up to no $flops"
+      incr failures
+    } elseif {[llength $untimed]} {
+      fail "$pin_name $label" "[llength $untimed] of $flops scan flops have no $label check" $untimed
+    }
+  }
+}
+
 if {$failures} {
   puts "check_shift_timing: FAIL"
   exit 1
 }
-puts "check_shift_timing: PASS, $flops scan flops with setup and hold checks at SI and D ([dict size $tied] D pins constant),\
+puts "check_shift_timing: PASS, $flops scan flops with setup and hold checks at SI and D ([dict size $tied] D pins constant,\
+  $reset_only reached by the resets alone),\
   reset bound on all $reached scan D pins in the fan-out of the resets"

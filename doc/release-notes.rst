@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``36bbe79``, with new RTL (``4798f18``) and a new
+layout in the outline of release 1.2.1. Run r33, a clean ``make signoff
+THREADS=12`` of ``a56efe0``, passed every check of the sign-off but
+``rebuilt`` (the views committed then were release 1.2.1's). ``36bbe79``
+commits its views and figures, and ``signoff run --release`` on its build
+from a checkout of ``36bbe79`` passed. The clean release run of ``36bbe79``
+has not been made, so the release is not yet signed off.
+
+What changed
+~~~~~~~~~~~~
+
+* Sector numbers are 5 bits in the fill, the reader, the entry tags and the
+  sample side, and compared as signed 5-bit differences. The fill may now lag
+  the sample side by 13 sectors. Before, a fill 6 or 7 sectors behind, with
+  the reader a sector ahead, never released its slots and stalled for good,
+  and a fill 9 sectors behind the reader was taken for ahead, so stale LLRs
+  were used. The ``underrun`` run covers a lag of 7 and the new limit of 13.
+* Command detection acts in the first core cycle of a control reset and is
+  masked from the second. A commit, snapshot or clear written at control
+  edge 3 of the reset, which the reset table allows, was lost before. The
+  ``reset_ctl`` run covers all four commands at edge 3.
+* Shift mode holds the scan flops' SE pins at 1 and leaves ``scan_en`` free
+  at its port, with the scan ports' budget. With ``scan_en`` held at the
+  port, OpenSTA passed no clock through the clock gates, and 2,208 of the
+  5,094 scan flops had no timed check in shift mode. ``make
+  check-shift-timing`` now requires setup and hold checks at SI and D of
+  every scan flop in shift mode and the reset bound on every scan flop that
+  the resets reach.
+* The ECO routes every signal net again in a session of its own when its
+  incremental detailed route stops with DRT-1231 (run r31).
+* The specification derives the least commit time for every TAPS and a fill
+  that pauses (8 core cycles at TAPS 7 to 9, 9 at TAPS 10 and 11), and
+  states the reader's bound against such a fill, the cycle in which a beat
+  acts, and that a held commit waits for a begin other than a forced one.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of run r33 against run r30 are in the README (Release 1.3
+against release 1.2.1), and every target of release 1.2.1 stays met.
+
 Release 1.2.1
 -------------
 

@@ -157,6 +157,7 @@ set rules {
     {^wire[0-9]*$ {clock tree: clock net repair}}
     {^hold[0-9]*$ HOLD}
     {SETUP {setup repair}}
+    {^load_slew[0-9]*$ {setup repair}}
   }
   global_route {
     {^hold[0-9]*$ HOLD}

@@ -7,83 +7,78 @@ four variances a cycle to the noise-predictive detector. The LLRs sit in an on-b
 256x128 SRAMs, refilled over AXI4-Stream, and firmware programs the block over AXI4-Lite. It is hardened
 flat in ASAP7 at 1.0 GHz, once, and the SoC places it in each of its two read channels.
 
-<img src="runs/r30/floorplan.png" width="560" alt="Placed cells of run r30 coloured by unit, with the SRAM banks and pin groups">
+<img src="runs/r33/floorplan.png" width="560" alt="Placed cells of run r33 coloured by unit, with the SRAM banks and pin groups">
 
-The picture shows the placed cells of run r30, the release run of release 1.2.1, coloured by unit, the SRAM
+The picture shows the placed cells of run r33, the candidate of release 1.3, coloured by unit, the SRAM
 row along the north edge with its bank numbers, and the pin groups. Samples enter on the west. The read
 path (red) runs from the pair selects at the foot of the channels to the read-data register below the
 west half of the row, and the aligner, mappers and queue (purple) lie beside it. The fill buffer (brown)
 stands under the `fill_` pins, the estimate (blue) at the centre, the taps (green) in the east, the
 variance unit (orange) along the south, and the register file (pink) in the column east of bank 7 below
 the `axil_` pins. The channels between the SRAMs hold only buffers. The routed layout is
-`runs/r30/final.png`.
+`runs/r33/final.png`.
 
 ## Targets and results
 
-**Release 1.2.1 is commit `96fe2ac`, signed off: SIGNOFF PASS.** The figures below come from run r30, a
-clean `make signoff THREADS=12` of `96fe2ac` (RTL of `22ad4b9`, as in releases 1.0 to 1.2) in an empty
-build folder, whose sign-off passed all 29 checks that apply, in both modes at the slow, typical and fast
-corners, and recorded its figures in [runs/signoff.csv](runs/signoff.csv) (`runs/r30.rst`). Not
-applicable: `frozen` (nothing is frozen), `antenna` (the kit has no antenna rules), `levels` (no hardened
-block inside), `faults` (none listed) and `record` (written by this run, not compared). `signoff run
---release` on the same build passed too. The committed views and netlist under [handoff/](handoff/) are
-those that run r29 built with the same flow (committed in `8171717`), and the sign-off proved them equal to
-run r30's. `96fe2ac` adds only the fault case of the threshold-voltage stage's closing test. Every own
-check passes, and each of the 13 fault cases of `make checks-faults` failed on its bad input as it
-must (on run r30's build). Release 1.2.1 is release 1.2 with a threshold-voltage stage after the ECO,
-which met the three targets that release 1.2 had missed. Earlier releases are described in
-[the release notes](doc/release-notes.rst).
+**Release 1.3 is commit `36bbe79`. It is not yet signed off by a release run.** The figures below come
+from run r33, a clean `make signoff THREADS=12` of `a56efe0` in an empty build folder (RTL of `4798f18`),
+whose sign-off passed 28 checks and failed `rebuilt` only, because the views committed then were release
+1.2.1's. `36bbe79` commits run r33's views, netlist and recorded figures, and mends the one own check
+that failed (`make check-shift-timing` counted a D pin timed by the reset bound alone as untimed).
+`signoff run --release` on run r33's build, from a checkout of `36bbe79`, passed: SIGNOFF PASS, 30
+checks, `rebuilt` 6 of 6 and `record` 17 of 17 (`runs/r33.rst`). Not applicable: `frozen`, `antenna`,
+`levels` and `faults`. The clean `make signoff THREADS=12` of `36bbe79` that the release asks for was not
+run in this session, so release 1.2.1 (`96fe2ac`, run r30) stays the last signed-off release. Every own
+check passes on run r33's build with the mended check. Release 1.3 mends the fill's sector numbers and the
+command detection at a control reset, and times shift mode behind the clock gates
+([the release notes](doc/release-notes.rst)).
 
-| requirement | bound | result (run r30 unless named) | source |
+| requirement | bound | result (run r33 unless named) | source |
 |---|---|---|---|
 | 1. Function, bit-exact against the model | every output bit | 12 of 12 runs pass; gate-level simulation passes | sign-off bench, gatesim |
 | 1. Throughput | 4,000 Msample/s | 4,000 Msample/s over 5 full-rate sectors | bench run `workload` |
-| 2. Size | about 50,000 cells, TAPS 7 to 11 | 54,349 cells synthesized at TAPS 9 (taps study on `22ad4b9`: 45,548 at 7, 54,357 at 9, 63,548 at 11); 61,252 placed cells routed | sign-off size; `make taps-study` |
-| 3. Core clock, setup at the slow corner | 1.0 GHz, slack >= 0 | +10.0 ps in functional mode, +5,680 ps in shift mode; TNS 0 | sign-off slack |
-| 3. Read path, placed | aim +30 ps | read stage +309.3 ps, alignment +38.1 ps, mapping into the queue +35.0 ps | placement, slow corner (run r20, trial l, as placed by run r30) |
-| 3. Hold, every corner and mode | slack >= 0, aim +5 ps | +41.3 ps slow, +24.2 ps typical, +15.0 ps fast, the same in both modes | sign-off slack |
-| 3. Control clock | 500 MHz | +74.9 ps setup, +21.3 ps hold | final report |
-| 4. Core insertion delay | <= 350 ps, both corners | 273.5 ps slow, 182.3 ps fast (tree stage: 264.6 and 165.5 against 330) | `make check-clock-tree`, `check-clock-tree-cts` |
-| 4. Core skew, SRAMs included | <= 80 ps, both corners | 44.5 ps slow, 35.0 ps fast (tree stage: 31.7 and 18.1 against 60) | `make check-clock-tree`, `check-clock-tree-cts` |
-| 4. Clock slew at the clock pins | <= 60 ps | 48.1 ps at most over the register clock pins, at the typical corner where the sign-off judges it; the 35 clock-gate clock pins 8.2 to 30.6 ps | sign-off clocks; `make check-gate-slew` |
+| 2. Size | about 50,000 cells, TAPS 7 to 11 | 54,170 cells synthesized at TAPS 9 (taps study on `22ad4b9`: 45,548 at 7, 54,357 at 9, 63,548 at 11); 61,025 placed cells routed | sign-off size; `make taps-study` |
+| 3. Core clock, setup at the slow corner | 1.0 GHz, slack >= 0 | +9.5 ps in functional mode, +5,717 ps in shift mode; TNS 0 | sign-off slack |
+| 3. Read path, placed | aim +30 ps | read stage +309.3 ps, alignment +38.1 ps, mapping into the queue +35.0 ps (run r20, trial l); run r33 places the read path with the same flow, no read-path cell east of bank 7 | placement, slow corner; `make check-read-path` |
+| 3. Hold, every corner and mode | slack >= 0, aim +5 ps | +41.6 ps slow, +24.5 ps typical, +15.0 ps fast, the same in both modes, every scan flop timed in shift mode | sign-off slack; `make check-shift-timing` |
+| 3. Control clock | 500 MHz | +44.9 ps setup, +23.1 ps hold | final report |
+| 4. Core insertion delay | <= 350 ps, both corners | 275.8 ps slow, 192.6 ps fast (tree stage: 268.2 and 183.6 against 330) | `make check-clock-tree`, `check-clock-tree-cts` |
+| 4. Core skew, SRAMs included | <= 80 ps, both corners | 46.2 ps slow, 48.9 ps fast (tree stage: 33.3 and 35.0 against 60) | `make check-clock-tree`, `check-clock-tree-cts` |
+| 4. Clock slew at the clock pins | <= 60 ps | 40.7 ps at most over the register clock pins, at the typical corner where the sign-off judges it; the 35 clock-gate clock pins 8.1 to 28.6 ps | sign-off clocks; `make check-gate-slew` |
 | 5. Sample to residual | <= 4 cycles | 4 | `make check-latency`, and the bench's assertion |
 | 5. Tap loop | <= 7 cycles | 5 | `make check-latency`, and the bench's assertion |
-| 6. Port budgets and port registers | 400, 400, 550, 900 ps | budgets as specified, met; port skew 20.9 ps | sign-off slack and clocks |
-| 7. Outline | 1.4:1 at 54%, fixed at freeze | 216.59 x 154.71 um core, 1.400:1; die 35,132 um2 against the goal of 35,135; 54.4% at the floorplan, 59.1% routed | sign-off goals and placement |
+| 6. Port budgets and port registers | 400, 400, 550, 900 ps | budgets as specified, met; port skew 14.7 ps | sign-off slack and clocks |
+| 7. Outline | 1.4:1 at 54%, fixed at freeze | 216.59 x 154.71 um core, 1.400:1; die 35,132 um2 against the goal of 35,135; 59.1% routed | sign-off goals and placement |
 | 7. Routing layers and supply pins | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (no wire on M1, M8 or M9), supply pins on M9 | sign-off routing; `make check-views` |
-| 7. Static IR drop | <= 3% per rail, 3 mW per SRAM | 0.89% (6.2 mV) with 70.83 mW on the workload | sign-off ir and power |
-| 8. SLVT share | <= 32% of instances | 3.0% (1,812 instances) on the final database, 4.8% placed | `make check-vt` |
-| 9. Stage balance | spread <= 100 ps | 76.9 ps (U2 +10.6 ps to E2 +87.6 ps) on the final database | `make check-stage-slack` |
+| 7. Static IR drop | <= 3% per rail, 3 mW per SRAM | 0.84% (5.9 mV) with 70.89 mW on the workload | sign-off ir and power |
+| 8. SLVT share | <= 32% of instances | 3.5% (2,132 instances) on the final database, 5.9% placed | `make check-vt` |
+| 9. Stage balance | spread <= 100 ps | 90.9 ps (E1 +9.5 ps to E2 +100.4 ps) on the final database | `make check-stage-slack` |
 | 10. Register fanout | <= 16 sinks after placement | 10 | `make check-fanout` |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| Coverage | 90% of lines and branches | passed | sign-off coverage |
 | Mutants | 85%, and 70% in control | 96.7% and 100%, the one survivor proven equivalent | sign-off mutants; `make proof-queue` |
 | DRC and LVS | clean | no violation; LVS clean on the cells' pins (the kit has no LVS deck, the SRAMs are black boxes) | sign-off drc and lvs |
-| Hand-off views | committed and equal to the built ones | LEF, slow and fast Liberty, SDC of both modes and the final netlist committed under `handoff/`, equal to the built ones (6 of 6); clock-tree arcs equal to the arrivals | sign-off rebuilt; `make check-views` |
+| Hand-off views | committed and equal to the built ones | LEF, slow and fast Liberty, SDC of both modes and the final netlist of run r33 committed under `handoff/`; equal to the built ones (6 of 6) in the `--release` run on run r33's build | sign-off rebuilt; `make check-views` |
 
 Flat timing across a hierarchy does not apply: the block is one flat level with no hardened partition,
 so the sign-off's own timing of the block is the whole of it.
 
-### Releases 1.2 and 1.2.1 against release 1.1
+### Release 1.3 against release 1.2.1
 
-Release 1.2 was asked to place the read path by the data flow and to take out the buffers that no step
-needed, without giving away margin. It missed three targets by small amounts. Release 1.2.1 adds a
-threshold-voltage stage after the ECO, which moves no cell or wire, and meets them.
+Every target that release 1.2.1 met stays met in run r33.
 
-| target | release 1.1 (run r19) | release 1.2 (run r27) | release 1.2.1 (run r30) | state |
-|---|---|---|---|---|
-| read path east of bank 7 | 3,698 of its 9,266 cells | none of 8,177 | unchanged | met |
-| read path's net length (half-perimeter, placed) | 83,816 um | 55,939 um | unchanged | |
-| read stage, alignment, mapping, placed | +102.9 (run r10), +153.4, -8.0 ps | +309.3, +38.1, +35.0 ps | unchanged | met (at least +30 ps) |
-| buffers and inverters, final database | 21,589 (run r18) | 14,037 | unchanged | met (at most 16,000) |
-| workload power | 73.88 mW, 27.30 mW outside the SRAMs | 71.21 mW, 24.63 mW outside the SRAMs | 70.83 mW, 24.25 mW outside the SRAMs | met (at most 71.2) |
-| setup, slow corner | +4.2 ps | +2.2 ps | +10.0 ps | met (at least +4.2) |
-| hold, fast corner | +8.7 ps | +12.3 ps | +15.0 ps | met |
-| routed tree, slow / fast | 274.7 / 46.4, 192.4 / 43.8 ps | 273.5 / 44.5, 182.3 / 35.0 ps | 273.5 / 44.5, 182.3 / 35.0 ps | met |
-| tree stage, slow / fast | 273.2 / 35.9, 189.6 / 36.3 ps | 264.6 / 31.7, 165.5 / 18.1 ps | unchanged | met |
-| clock slew, register / gate pins | 57.6 ps / 10.5 to 30.6 ps | 48.2 ps / 8.2 to 30.6 ps | 48.1 ps / 8.2 to 30.6 ps | met |
-| IR drop, SLVT share, port skew | 1.24%, 6.3%, 26.7 ps | 0.89%, 6.3%, 20.9 ps | 0.89%, 3.0%, 20.9 ps | met |
-| stage spread | 64.9 ps | 128.0 ps | 76.9 ps | met (at most 100 ps) |
-| placed cells, wire length | 68,803, 591,968 um | 61,252, 470,962 um | unchanged | |
+| target | release 1.2.1 (run r30) | release 1.3 candidate (run r33) | state |
+|---|---|---|---|
+| setup, slow corner | +10.0 ps | +9.5 ps | met (at least +4.2) |
+| hold, fast corner | +15.0 ps | +15.0 ps | met |
+| workload power | 70.83 mW | 70.89 mW | met (at most 71.2) |
+| buffers and inverters, final database | 14,037 | 14,008 | met (at most 16,000) |
+| read path east of bank 7 | none | none | met |
+| stage spread | 76.9 ps | 90.9 ps | met (at most 100 ps) |
+| routed tree, slow / fast | 273.5 / 44.5, 182.3 / 35.0 ps | 275.8 / 46.2, 192.6 / 48.9 ps | met |
+| tree stage, slow / fast | 264.6 / 31.7, 165.5 / 18.1 ps | 268.2 / 33.3, 183.6 / 35.0 ps | met |
+| clock slew, registers | 48.1 ps | 40.7 ps | met |
+| IR drop, SLVT share, port skew | 0.89%, 3.0%, 20.9 ps | 0.84%, 3.5%, 14.7 ps | met |
+| placed cells, wire length | 61,252, 470,962 um | 61,025, 471,693 um | |
 
 ## Closed and open
 
@@ -98,6 +93,11 @@ threshold-voltage stage after the ECO, which moves no cell or wire, and meets th
 | No margin given away (part 4) | closed: setup +10.0 ps against +4.2 ps and stage spread 76.9 ps against 100 ps (run r30); every other figure of release 1.1 holds |
 | Release 1.2 | made: commit `335debd`, run r27, SIGNOFF PASS with `--record` and with `--release`, three targets missed |
 | Release 1.2.1 | made: commit `96fe2ac`, run r30, SIGNOFF PASS with `--record` and with `--release`, every target met |
+| Fill 6 or 7 sectors behind the sample side (issue 23, part 1) | closed: sector numbers of 5 bits, compared as signed 5-bit differences, in the fill, the reader, the entry tags and the sample side (`4798f18`); the fill may lag by 13 sectors (specification, Fill port). The `underrun` run's cases at a lag of 7 and at the limit of 13 with the reader a sector ahead fail on release 1.2.1's RTL (`fill_tready` at cycle 19,758) and pass |
+| Commands at control edge 3 of a control reset (issue 23, part 2) | closed: detection from the first core cycle of the reset, masked from the second (`4798f18`). The `reset_ctl` run's commit, clears and snapshot written at edge 3 fail on release 1.2.1's RTL (`COMMAND` read at cycle 3,280) and pass |
+| Shift-mode timing behind clock gates (issue 23, part 3) | closed: shift mode holds the scan flops' SE pins and leaves `scan_en` free (`7791922`); `make check-shift-timing` fails on release 1.2.1's shift SDC (2,208 of 5,094 scan flops untimed at SI, 2,169 at D) and passes; shift-mode hold is now judged on every scan flop |
+| Release 1.3 layout and sign-off (issue 23) | open: new layout, run r33, every target of release 1.2.1 still met, views committed in `36bbe79`, `signoff run --release` on run r33's build passed; the clean release run of `36bbe79` was not made in this session |
+| Least commit time, held commit, port rules (issue 24) | closed: the specification derives the least commit time once for TAPS 7 to 11 and a fill that pauses (8 and 9 core cycles), states the reader's bound against such a fill, the cycle in which a beat acts and that a held commit waits for a begin other than a forced one; the interface, integration notes and design review refer to it |
 
 [tb/pending](tb/pending) is empty. After run r27 it held release 1.2's three missed targets (power, setup
 and stage spread). The threshold-voltage stage met them in run r29 and the release run r30, and the rows
@@ -121,9 +121,9 @@ Weaknesses found and not mended:
   middle of the row (19 pins over the slew limit before the ECO, up to 381 ps against 320).
 * The ECO repairs setup by sizing and pin swaps only: on a routed database the resizer has no global
   routes to rebuffer from (RSZ-0074). Its rounds swung between -0.0 and +2.5 ps in run r26.
-* The threshold-voltage stage times each swap through the cell and its drivers only. A register's lighter
-  clock pin moves the arrivals of its leaf, which only the stage's closing figures of worst setup and hold
-  judge. It times the slow and fast corners; the typical corner is left to the sign-off (+24.2 ps of hold
+* The threshold-voltage stage times each swap through the cell and its drivers only, in setup and, since
+  run r32 lost 0.14 ps of hold through a driver, in hold. A register's lighter clock pin moves the arrivals
+  of its leaf, which only the stage's closing figures of worst setup and hold judge. It times the slow and fast corners; the typical corner is left to the sign-off (+24.2 ps of hold
   in run r30). Its 8 ps setup target and 40 ps floor were set once, from the sign-off's agreement with the
   ECO's extraction and the stage spread, and no other values were run.
 * The stage's closing test (no slew or capacitance violation, worst setup and hold not under where they
@@ -155,8 +155,23 @@ Weaknesses found and not mended:
   of an earlier build of the same synthesized netlist.
 * The latency check fails only on a path longer than its bound. The scan check finds a reordered chain
   only by comparing with the flow's own chain report.
-* The `handover` run checks the least commit time for two fill situations only, and a one-cycle-early
-  start beat is caught by the head-sign check rather than by the underrun flag.
+* The `handover` run measures the least commit time at TAPS 9 with the fill idle and with a fill that
+  writes a word in every cycle (5 and 7 core cycles). The least commit time against a fill that pauses (8
+  core cycles at TAPS 7 to 9, 9 at TAPS 10 and 11) is derived in the specification, and no run checks it. A
+  one-cycle-early start beat is caught by the head-sign check rather than by the underrun flag.
+* The testbench runs at TAPS 9, the built configuration. The cases of the fill's lag and of commands at
+  control edge 3 were not run at TAPS 11, and beyond the fill's limit of 13 sectors the design's behaviour
+  is not specified.
+* The shift SDC picks the scan flops by cell name (`SDF*`), while `make check-shift-timing` finds them by
+  their SI pin, so a scan cell of another name would be caught by the check only. The flops' own SE pins
+  are constant in both sign-off modes, so only the flow, with `scan_en` free, times them. In shift mode
+  `scan_en` is timed against `clk`, although it also reaches the `ctl_clk` gates, which assumes that the
+  tester drives both clocks in phase. The check reads the hand-off netlist at the slow corner without
+  parasitics. Its reset-bound part has no fault case in make; it was seen to fail on an SDC without the
+  bound.
+* In runs r31 to r33 the first ECO round's incremental detailed route stopped with DRT-1231 on an
+  untouched scan stitch, and every signal net was routed again in a session of its own. Why the pin lost
+  its access point was not found.
 * The ECO reroutes every net of a cell whose pins changed nets.
 * Run r1's reports were lost with the machine it ran on, and the databases of runs r5 to r8 and r16 were
   not kept.

@@ -6,16 +6,21 @@ copies are the same flat ASAP7 block, hardened once, and the top reads it
 through the views that ``make handoff`` writes. These notes give what the top
 must provide and what it can rely on.
 
-Figures name the run that made them. Release 1.2.1 is commit ``96fe2ac``
-(RTL of ``22ad4b9``), signed off by run r30, a clean ``make signoff`` of that
-commit: SIGNOFF PASS. Its views and final netlist are committed under
-``handoff/``; run r29 built them with the same flow (commit ``8171717``),
-and run r30's sign-off
-judged them equal to its own. Release 1.2 is commit ``335debd`` (run r27),
-release 1.1 commit ``5f77ba9`` (run r19) and release 1.0 commit ``df33539``
-(run r16). Release 1.2.1 changes only the threshold-voltage flavors of cells
-and registers against release 1.2, so its LEF and constraint files are the
-same, and its timing views differ in the arcs.
+Figures name the run that made them. Release 1.3 is commit ``f05997c``
+(RTL of ``4798f18``) with a new layout, signed off by run r34, a clean
+``make signoff`` of that commit: SIGNOFF PASS, and with ``--release`` as
+well. Run r34 repeats run r33, the first clean build of the layout, in every
+figure, view, netlist, GDS and SPEF, and the figures here are those of run
+r33. The views and final netlist under ``handoff/`` are those of both
+builds.
+Release 1.2.1 is commit ``96fe2ac`` (run r30), release 1.2 commit
+``335debd`` (run r27), release 1.1 commit ``5f77ba9`` (run r19) and release
+1.0 commit ``df33539`` (run r16). Against release 1.2.1, release 1.3 changes
+the RTL, with 5-bit sector numbers in the fill, the reader, the entry tags
+and the sample side and with command detection in the first core cycle of a
+control reset. It also changes the shift constraints, which now hold the scan
+flops' SE pins at 1 and leave ``scan_en`` free. The LEF is that of release
+1.2.1, while both timing views, both constraint files and the netlist differ.
 
 Clocks
 ------
@@ -26,25 +31,25 @@ of the two aligned at the block's pins. The crossings between the two domains
 are timed inside the block as synchronous paths, with no skew between the two
 pins, so the top must not treat the clocks as asynchronous. Any skew that the
 top leaves between the two pins comes straight off the slack of the crossing
-paths. That slack is not reported apart. For hold, run r30 bounds it only by
+paths. That slack is not reported apart. For hold, run r33 bounds it only by
 the worst hold slack of either clock, +15.0 ps at the fast corner. For
-setup, the worst slack of the block is +10.0 ps at the slow corner, on a
-crossing (``ctl_clk`` to ``clk``, from the control reset to the queue's
-clock-gate enables), so little setup margin can be assumed. Until the
-crossings are reported apart, the top should give the two pins the same
-arrival within a few picoseconds.
+setup, it is bounded by the worst slack of the block, +9.5 ps at the slow
+corner in run r33 on a path inside ``clk``, so little setup margin can be
+assumed. Until the crossings are reported apart, the top should give the two
+pins the same arrival within a few picoseconds.
 
 Both trees are built inside the block, each from a buffer beside its pin at
 the middle of the south edge. The clock gates of each clock hang on BUFx16f
 drivers of their own, one for each group of gates within 20 um, fed from the
-root net: four groups of ``clk`` and two of ``ctl_clk`` in run r30. Every
-clock-gate clock pin sees at most 30.6 ps of slew at the typical corner
-(``make check-gate-slew``, run r30). Early branches and leaves of the
+root net: five groups of ``clk`` and one of ``ctl_clk`` in run r33. Every
+clock-gate clock pin sees at most 28.6 ps of slew at the typical corner
+(``make check-gate-slew``, run r33). Early branches and leaves of the
 ``clk`` tree are delayed by a BUFx2 in front of their driver. The
-``ctl_clk`` tree is delayed at its root until its mean arrival matches that
-of ``clk`` at the slow corner after the tree.
+``ctl_clk`` tree is delayed at its root by whole BUFx4 cells until its mean
+arrival is nearest that of ``clk`` at the slow corner after the tree (one
+cell and 16.1 ps after the ``clk`` mean in run r33).
 
-.. list-table:: Trees on the final database of run r30 (``make check-clock-tree``, SRAM clock pins counted, without derates)
+.. list-table:: Trees on the final database of run r33 (``make check-clock-tree``, SRAM clock pins counted, without derates)
    :header-rows: 1
 
    * - tree
@@ -54,23 +59,23 @@ of ``clk`` at the slow corner after the tree.
      - target (ps)
    * - ``clk``
      - slow
-     - 273.5
-     - 44.5
+     - 275.8
+     - 46.2
      - 350 and 80
    * - ``clk``
      - fast
-     - 182.3
-     - 35.0
+     - 192.6
+     - 48.9
      - 350 and 80
    * - ``ctl_clk``
      - slow
-     - 258.9
-     - 29.8
+     - 266.7
+     - 19.3
      - none
    * - ``ctl_clk``
      - fast
-     - 170.8
-     - 13.6
+     - 177.3
+     - 21.3
      - none
 
 The Liberty view of each corner carries each tree on its clock pin as two
@@ -79,9 +84,9 @@ clock pin in the min analysis and ``max_clock_tree_path`` the latest in the
 max analysis, both with an ideal edge at the pin and without the
 constraints' derates. The clock gates' own pins are not among them. ``make
 check-views`` compares every arc with the arrivals on the final database
-and its parasitics, within 5 ps; in run r30 they agree to 0.1 ps:
+and its parasitics, within 5 ps. In run r33 they agree to 0.1 ps:
 
-.. list-table:: Clock-tree arcs of the committed views (ps, rise / fall)
+.. list-table:: Clock-tree arcs of the committed views, run r33 (ps, rise / fall)
    :header-rows: 1
 
    * - clock
@@ -90,20 +95,20 @@ and its parasitics, within 5 ps; in run r30 they agree to 0.1 ps:
      - max arc
    * - ``clk``
      - slow
-     - 181.1 / 193.0
-     - 236.5 / 247.1
+     - 181.8 / 192.9
+     - 238.6 / 253.1
    * - ``clk``
      - fast
-     - 124.3 / 129.6
-     - 166.3 / 179.8
+     - 120.8 / 123.4
+     - 176.5 / 191.7
    * - ``ctl_clk``
      - slow
-     - 185.4 / 202.6
-     - 221.8 / 234.8
+     - 200.8 / 214.0
+     - 232.8 / 252.0
    * - ``ctl_clk``
      - fast
-     - 134.6 / 145.8
-     - 154.5 / 168.0
+     - 134.2 / 142.2
+     - 163.5 / 174.2
 
 The top can take the block's insertion delay from these arcs. They assume a
 sharp edge at the pin: a top that drives the pin with the slew of a BUFx2,
@@ -113,10 +118,10 @@ compared the arcs with ``scripts/clock_arrivals.tcl``, which adds the
 constraints' driving cell on the clock port and reads the max analysis
 only, hence the gap that those notes reported.
 
-The sign-off of run r30 measures the clock arrival as the mean over the
-port registers by its own timing: 240.6 ps, 185.7 ps and 157.2 ps on ``clk``
-at the slow, typical and fast corner, and 244.7 ps, 191.3 ps and 163.4 ps on
-``ctl_clk``. It read 42.8 ps of skew on ``clk`` at the slow corner. The
+The sign-off of run r33 measures the clock arrival as the mean over the
+port registers by its own timing: 235.3 ps, 179.3 ps and 150.0 ps on ``clk``
+at the slow, typical and fast corner, and 248.3 ps, 188.5 ps and 156.9 ps on
+``ctl_clk``. It read 45.7 ps of skew on ``clk``, at the fast corner. The
 latest ``clk`` pins are the registers of the taps' accumulator and of the
 core control, behind their clock gates.
 
@@ -131,16 +136,18 @@ same way. The views give the earliest and the latest arrival, not that
 mean, so a top-level tree builder must be given the port registers' means
 above at the block's clock pins by hand. Otherwise it balances the pin
 itself with the neighbours' registers, the block's registers then clock
-later than the neighbours' by the whole insertion delay (up to 273.5 ps
-at the slow corner), and the outputs lose that from their budgets while the
-inputs lose it from their hold margin.
+later than the neighbours' by the whole insertion delay (up to 275.8 ps
+at the slow corner in run r33), and the outputs lose that from their budgets
+while the inputs lose it from their hold margin.
 
-Each port register lies near its clock's mean (the sign-off of run r30 read
-20.9 ps of port skew), and the views fold each port register's arrival
+Each port register lies near its clock's mean (the sign-off of run r33 read
+14.7 ps of port skew), and the views fold each port register's arrival
 into that port's arcs, so timing at the top through the views sees what is
-left. The latest port registers are the fill buffer's first entry, behind
-its clock gate, and their input hold from ``fill_tdata`` is the block's
-worst hold path at the fast corner.
+left. The latest port register of ``clk`` is the last flop of scan chain 6,
+which feeds ``scan_out[6]`` and belongs to the taps' accumulator behind its
+clock gate. The latest of ``ctl_clk`` is a read-data flop of the register
+file. The block's worst hold path at the fast corner is a scan stitch inside
+the queue, not a port path.
 
 Ports
 -----
@@ -213,9 +220,9 @@ budgets sit beside clock uncertainties of 30 ps (``clk``) and 60 ps
      - held at 1
      - the reset bypass of both synchronizers
    * - ``scan_en``
-     - none
+     - ``clk`` in shift
      - held at 0
-     - held at 1
+     - 3,000 in, with the scan flops' SE pins held at 1
      - the scan enable of all scan flops and the test enable of all clock
        gates
 
@@ -275,13 +282,13 @@ been tried at a top yet.
 
 The specification allows a static IR drop of 3% of the 0.7 V supply on each
 rail, counted from the block's pins. On the workload the block's own drop
-was 0.89% (6.2 mV) in run r30 (1.24% in run r19). The drop in the SoC's grid
-up to the block's pins adds to it, so the SoC's grid may drop at most 2.11%
-(14.8 mV) on each rail at those pins while the block draws its workload
+was 0.84% (5.9 mV) in run r33 (1.24% in run r19). The drop in the SoC's grid
+up to the block's pins adds to it, so the SoC's grid may drop at most 2.16%
+(15.1 mV) on each rail at those pins while the block draws its workload
 power.
 
-The workload (the bench's full-rate test at the typical corner) took 70.8 mW
-in run r30: 46.6 mW in the SRAMs, 4.7 mW in the clock tree and 1.1 mW of
+The workload (the bench's full-rate test at the typical corner) took 70.9 mW
+in run r33: 46.6 mW in the SRAMs, 4.6 mW in the clock tree and 1.1 mW of
 leakage. The analysis takes each SRAM at 3 mW on top of its Liberty view,
 24 mW for the eight. A real SRAM that draws more raises both the power and the
 drop, and the share left to the SoC's grid falls with it.
@@ -332,7 +339,7 @@ flops of one leaf net at a time. The order follows from the hand-off netlist,
 and the build writes it to ``reports/scan_chains_cts.txt``, a chain number and
 a flop a line from ``scan_in`` to ``scan_out``.
 
-.. list-table:: Scan chains of run r30 (``make check-scan`` on the hand-off netlist)
+.. list-table:: Scan chains of run r33 (``make check-scan`` on the hand-off netlist)
    :header-rows: 1
 
    * - chain
@@ -341,22 +348,22 @@ a flop a line from ``scan_in`` to ``scan_out``.
      - output
    * - 0 to 6
      - ``clk``
-     - 701 each
-     - inverted
+     - 702 each
+     - not inverted
    * - 7
      - ``ctl_clk``
      - 187
      - inverted
 
 SDFH has only an inverted output, so a chain with an odd number of flops
-shifts out the complement of what went in, which all eight chains do. ``test_mode`` is held high for the
-whole scan session, and the resets then follow their pins directly, past the
-synchronizers. In shift both clocks run at 100 MHz with ``scan_en`` high,
-which also holds the clock gates open. The tester's budget is 3 ns each way
-on each ``scan_in`` and ``scan_out`` pin, 30% of the shift period. The block
-takes at most 7 ns from each reset pin to the registers of its domain, which
-leaves the tester 3 ns of the period on the resets too. No capture mode is
-constrained, so at-speed capture is not timed.
+shifts out the complement of what went in, which only chain 7 does.
+``test_mode`` is held high for the whole scan session, and the resets then
+follow their pins directly, past the synchronizers. In shift both clocks run
+at 100 MHz with ``scan_en`` high, which also holds the clock gates open. The
+tester's budget is 3 ns each way on each ``scan_in`` and ``scan_out`` pin,
+30% of the shift period. The block takes at most 7 ns from each reset pin to
+the registers of its domain, which leaves the tester 3 ns of the period on the
+resets too. No capture mode is constrained, so at-speed capture is not timed.
 
 Placement in the SoC
 --------------------
@@ -410,10 +417,10 @@ Known limits
 The block is signed off with no item of the sign-off or of ``tb/pending``
 open. These are the limits that the top should know:
 
-* Setup is met by +10.0 ps at the slow corner and hold by +15.0 ps at the
-  fast one (run r30). The worst setup paths run from the control reset's
-  last synchronizer stage (``ctl_clk``) to the queue's clock-gate enables,
-  and from the taps' step to their accumulator (+10.6 ps). The
+* Setup is met by +9.5 ps at the slow corner and hold by +15.0 ps at the
+  fast one (run r33). The worst setup paths run from the start copies of
+  the datapath's input register to the estimate's first product stage, and
+  from the taps' accumulator to the variance's first stage (+10.8 ps). The
   threshold-voltage stage spent the setup slack above 40 ps at the slow
   corner on slower cells and registers wherever one could move. The flow reads input hold from
   the data inputs about 8 ps higher than the sign-off does, which its ECO
@@ -463,11 +470,10 @@ the repository. Each of them begins with a note that it is generated.
        same extraction.
      - built only
 
-The committed views and netlist are those of run r29's build, which run
-r30's sign-off judged equal to its own. The GDS and the SPEF files are too
-large to commit (each over 100 MB). Two builds of one commit give the same
-bytes, so a rebuild can be checked against the manifest of run r30's build,
-the release build, below.
+The committed views and netlist are those of run r33's build. The GDS and
+the SPEF files are too large to commit (each over 100 MB). Two builds of one
+commit give the same bytes, so a rebuild can be checked against the manifest
+of run r33's build below.
 
 .. list-table::
    :header-rows: 1
@@ -479,26 +485,26 @@ the release build, below.
      - 56,361
      - ``49e788a3d25e9d6dbf27ac056b46aa5c39d245ee0bc56090ca6e9fd674529f1f``
    * - ``iti_canceller_slow.lib``
-     - 224,479
-     - ``ea3ec90fe17b9c18e0808c8d7ef871d761442942e295b548269aa6fcdca0bb58``
+     - 224,487
+     - ``dba203b8fe8dc026b9a869f03caa4280efd77786273bb141423f7a4830d19886``
    * - ``iti_canceller_fast.lib``
-     - 224,131
-     - ``60ceb636902e0b2de5f664dd7d149cf86713dc486de32d48aa42f35dab4f2e55``
+     - 224,118
+     - ``6b9260ae21625f4016cd5098f91ba4c7fe99dc18654ba95b1cef631eb90c19b7``
    * - ``iti_canceller_func.sdc``
-     - 166,872
-     - ``6a76ff3eb2ccc182834a8931c18a8f422b14605b873cb654906ca8425324b4b1``
+     - 164,408
+     - ``a5e8f9741b49cc95ee821544c7bc2738f1ea1cc204bceaadc208e8e5ef91d8e5``
    * - ``iti_canceller_shift.sdc``
-     - 173,154
-     - ``673573ef48c1b515b7f1360f9c31c9db20e699e52ecb2c931f378a1f1daa14f7``
+     - 588,038
+     - ``5513a67afbe6e8ced83a35ab495e415fb69aef92f410748a3c0d1ffd9dbb31d3``
    * - ``iti_canceller.v``
-     - 7,506,632
-     - ``904a7aed48de9194e48b210ae33750ee36cc7ff8e74844a7ac9dc11bbab27cba``
+     - 7,269,342
+     - ``163a7dbb96e902571138dbc97d62ece8e8ef7c28538dab34ba2661cb65e174ad``
    * - ``iti_canceller.gds``
-     - 107,243,314
-     - ``3e589e508a4fda46c7dd645342686c93ed83cc37debdd029431237ccf5390f79``
+     - 107,269,948
+     - ``9ed650f856429ef8c4ff3b3cdf17fdfd532ccec74e7e0ac0e4cce15c457d1a76``
    * - ``iti_canceller_slow.spef``
-     - 107,784,416
-     - ``2214daea232ccde16ad030ebca74e785b1efc3487ff0ef6f3937afb8cd04b740``
+     - 107,760,230
+     - ``92ca448dd773eee33cbf75f47d3b0ec6e35ec91110c932237bc0dc255cbb373e``
    * - ``iti_canceller_fast.spef``
-     - 107,784,416
-     - ``2214daea232ccde16ad030ebca74e785b1efc3487ff0ef6f3937afb8cd04b740``
+     - 107,760,230
+     - ``92ca448dd773eee33cbf75f47d3b0ec6e35ec91110c932237bc0dc255cbb373e``

@@ -4,13 +4,13 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is commit ``36bbe79``, with new RTL (``4798f18``) and a new
-layout in the outline of release 1.2.1. Run r33, a clean ``make signoff
-THREADS=12`` of ``a56efe0``, passed every check of the sign-off but
-``rebuilt`` (the views committed then were release 1.2.1's). ``36bbe79``
-commits its views and figures, and ``signoff run --release`` on its build
-from a checkout of ``36bbe79`` passed. The clean release run of ``36bbe79``
-has not been made, so the release is not yet signed off.
+Release 1.3 is commit ``f05997c``, with new RTL (``4798f18``) and a new
+layout in the outline of release 1.2.1. Run r34, a clean ``make signoff
+THREADS=12`` of that commit in an empty build folder, ended in SIGNOFF PASS
+with its figures recorded in ``runs/signoff.csv``, and ``signoff run
+--release`` on its build passed as well. Run r33, the first clean build of
+the same flow inputs, gave the same figures, views and layout; ``36bbe79``
+committed its views.
 
 What changed
 ~~~~~~~~~~~~
@@ -42,7 +42,7 @@ What changed
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of run r33 against run r30 are in the README (Release 1.3
+The figures of run r34 against run r30 are in the README (Release 1.3
 against release 1.2.1), and every target of release 1.2.1 stays met.
 
 Release 1.2.1

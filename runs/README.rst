@@ -235,6 +235,43 @@ that made them.
        ``--release`` (30 passed), every own check passed. Equal to run r29
        in every figure and committed view. The threshold-voltage stage's
        closing test refused its fault case. Release 1.2.1.
+   * - r31
+     - ``4798f18``
+     - ``make signoff THREADS=12`` from a clean checkout with an empty build
+       folder, stopped in the ECO's first round (``runs/r31.rst``)
+     - First layout of the RTL with 5-bit sector numbers: routed with no
+       violation, setup -10.3 ps before the ECO. The round's detailed route
+       stopped with DRT-1231 on a pin that it had not touched, and the
+       reroute in the same session stalled at 198 violations. A reroute of
+       the round's global routes in a session of its own routed clean on a
+       copy, which ``a52e6ef`` makes the ECO's answer.
+   * - r32
+     - ``1cdd792``
+     - ``make signoff THREADS=12`` from a clean checkout with an empty build
+       folder, stopped in the threshold-voltage stage (``runs/r32.rst``)
+     - The ECO's five rounds routed clean (setup +5.1 ps, hold +15.0 ps).
+       The threshold-voltage stage's closing test refused 0.14 ps of lost
+       hold on a scan stitch whose register also drives a recovered AND4.
+       ``2989443`` guards the hold slack through each swapped cell's
+       drivers; on a copy the stage then passed, setup +9.5 ps.
+   * - r33
+     - ``a56efe0``
+     - ``make signoff THREADS=12`` from a clean checkout with an empty build
+       folder, then ``signoff run --release`` from a checkout of ``36bbe79``
+       (``runs/r33.rst``)
+     - 92 minutes. 28 checks passed, ``rebuilt`` failed on release 1.2.1's
+       committed views; ``make check-shift-timing`` failed on
+       ``ctl_rst_last/D``, which only the reset bound times and which
+       ``36bbe79`` counts apart. Its views and netlist are committed in
+       ``36bbe79``, whose ``--release`` run on this build passed (30
+       checks, record 17 of 17).
+   * - r34
+     - ``f05997c``
+     - release: ``make signoff THREADS=12`` from a clean checkout with an
+       empty build folder (``runs/r34.rst``)
+     - 77 minutes. SIGNOFF PASS with ``--record`` (29 passed) and with
+       ``--release`` (30 passed), every own check passed. Equal to run r33
+       in every figure, view, netlist, GDS and SPEF. Release 1.3.
 
 Figures
 -------
@@ -459,3 +496,35 @@ report was not kept.
      - 0
      - 0
      - 61,252 placed, 59.1%
+   * - r31
+     - ECO round 1, stopped (route figures)
+     - -10.3 / -
+     - - / 6.7
+     - -
+     - 0
+     - 0
+     - -
+   * - r32
+     - threshold-voltage stage, refused (ECO figures)
+     - 5.1 / -
+     - - / 15.0
+     - -
+     - 0
+     - 0
+     - -
+   * - r33
+     - sign-off
+     - 9.5 / 0.0
+     - 41.6 / 15.0
+     - 275.8 / 46.2, 192.6 / 48.9
+     - 0
+     - 0
+     - 61,025 placed, 59.1%
+   * - r34
+     - sign-off (release)
+     - 9.5 / 0.0
+     - 41.6 / 15.0
+     - 275.8 / 46.2, 192.6 / 48.9
+     - 0
+     - 0
+     - 61,025 placed, 59.1%

@@ -71,5 +71,4 @@ Every own check passed but one:
   fails as it must.
 
 ``signoff run --release`` on this build, from a checkout of ``36bbe79``, is
-recorded below. A clean release run of that commit was not made in this
-session.
+recorded below. The clean release run is run r34, of ``f05997c``.

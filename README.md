@@ -7,9 +7,9 @@ four variances a cycle to the noise-predictive detector. The LLRs sit in an on-b
 256x128 SRAMs, refilled over AXI4-Stream, and firmware programs the block over AXI4-Lite. It is hardened
 flat in ASAP7 at 1.0 GHz, once, and the SoC places it in each of its two read channels.
 
-<img src="runs/r33/floorplan.png" width="560" alt="Placed cells of run r33 coloured by unit, with the SRAM banks and pin groups">
+<img src="runs/r33/floorplan.png" width="560" alt="Placed cells of runs r33 and r34 coloured by unit, with the SRAM banks and pin groups">
 
-The picture shows the placed cells of run r33, the candidate of release 1.3, coloured by unit, the SRAM
+The picture shows the placed cells of release 1.3 (run r33, byte for byte equal in run r34), coloured by unit, the SRAM
 row along the north edge with its bank numbers, and the pin groups. Samples enter on the west. The read
 path (red) runs from the pair selects at the foot of the channels to the read-data register below the
 west half of the row, and the aligner, mappers and queue (purple) lie beside it. The fill buffer (brown)
@@ -20,26 +20,22 @@ the `axil_` pins. The channels between the SRAMs hold only buffers. The routed l
 
 ## Targets and results
 
-**Release 1.3 is commit `36bbe79`. It is not yet signed off by a release run.** The figures below come
-from run r33, a clean `make signoff THREADS=12` of `a56efe0` in an empty build folder (RTL of `4798f18`),
-whose sign-off passed 28 checks and failed `rebuilt` only, because the views committed then were release
-1.2.1's. `36bbe79` commits run r33's views, netlist and recorded figures, and mends the one own check
-that failed (`make check-shift-timing` counted a D pin timed by the reset bound alone as untimed).
-`signoff run --release` on run r33's build, from a checkout of `36bbe79`, passed: SIGNOFF PASS, 30
-checks, `rebuilt` 6 of 6 and `record` 17 of 17 (`runs/r33.rst`). Not applicable: `frozen`, `antenna`,
-`levels` and `faults`. The clean `make signoff THREADS=12` of `36bbe79` that the release asks for was not
-run in this session, so release 1.2.1 (`96fe2ac`, run r30) stays the last signed-off release. Every own
-check passes on run r33's build with the mended check. Release 1.3 mends the fill's sector numbers and the
-command detection at a control reset, and times shift mode behind the clock gates
-([the release notes](doc/release-notes.rst)).
+**Release 1.3 is commit `f05997c`, signed off by run r34.** Run r34 is a clean `make signoff THREADS=12` of
+that commit in an empty build folder: SIGNOFF PASS with `--record` (29 checks passed), then `signoff run
+--release` on its build, SIGNOFF PASS with 30 checks, `rebuilt` 6 of 6 and `record` 17 of 17
+(`runs/r34.rst`). Not applicable: `frozen`, `antenna`, `levels` and `faults`. Every own check passed. The
+RTL is that of `4798f18`, and run r34 repeats run r33 (a clean build of `a56efe0`, whose views `36bbe79`
+commits) in every figure, view, netlist, GDS and SPEF. The figures below are run r34's. Release 1.3 mends
+the fill's sector numbers and the command detection at a control reset, and times shift mode behind the
+clock gates ([the release notes](doc/release-notes.rst)).
 
-| requirement | bound | result (run r33 unless named) | source |
+| requirement | bound | result (run r34 unless named) | source |
 |---|---|---|---|
 | 1. Function, bit-exact against the model | every output bit | 12 of 12 runs pass; gate-level simulation passes | sign-off bench, gatesim |
 | 1. Throughput | 4,000 Msample/s | 4,000 Msample/s over 5 full-rate sectors | bench run `workload` |
 | 2. Size | about 50,000 cells, TAPS 7 to 11 | 54,170 cells synthesized at TAPS 9 (taps study on `22ad4b9`: 45,548 at 7, 54,357 at 9, 63,548 at 11); 61,025 placed cells routed | sign-off size; `make taps-study` |
 | 3. Core clock, setup at the slow corner | 1.0 GHz, slack >= 0 | +9.5 ps in functional mode, +5,717 ps in shift mode; TNS 0 | sign-off slack |
-| 3. Read path, placed | aim +30 ps | read stage +309.3 ps, alignment +38.1 ps, mapping into the queue +35.0 ps (run r20, trial l); run r33 places the read path with the same flow, no read-path cell east of bank 7 | placement, slow corner; `make check-read-path` |
+| 3. Read path, placed | aim +30 ps | read stage +309.3 ps, alignment +38.1 ps, mapping into the queue +35.0 ps (run r20, trial l); run r34 places the read path with the same flow, no read-path cell east of bank 7 | placement, slow corner; `make check-read-path` |
 | 3. Hold, every corner and mode | slack >= 0, aim +5 ps | +41.6 ps slow, +24.5 ps typical, +15.0 ps fast, the same in both modes, every scan flop timed in shift mode | sign-off slack; `make check-shift-timing` |
 | 3. Control clock | 500 MHz | +44.9 ps setup, +23.1 ps hold | final report |
 | 4. Core insertion delay | <= 350 ps, both corners | 275.8 ps slow, 192.6 ps fast (tree stage: 268.2 and 183.6 against 330) | `make check-clock-tree`, `check-clock-tree-cts` |
@@ -57,16 +53,16 @@ command detection at a control reset, and times shift mode behind the clock gate
 | Coverage | 90% of lines and branches | passed | sign-off coverage |
 | Mutants | 85%, and 70% in control | 96.7% and 100%, the one survivor proven equivalent | sign-off mutants; `make proof-queue` |
 | DRC and LVS | clean | no violation; LVS clean on the cells' pins (the kit has no LVS deck, the SRAMs are black boxes) | sign-off drc and lvs |
-| Hand-off views | committed and equal to the built ones | LEF, slow and fast Liberty, SDC of both modes and the final netlist of run r33 committed under `handoff/`; equal to the built ones (6 of 6) in the `--release` run on run r33's build | sign-off rebuilt; `make check-views` |
+| Hand-off views | committed and equal to the built ones | LEF, slow and fast Liberty, SDC of both modes and the final netlist committed under `handoff/`; equal to run r34's (6 of 6) | sign-off rebuilt; `make check-views` |
 
 Flat timing across a hierarchy does not apply: the block is one flat level with no hardened partition,
 so the sign-off's own timing of the block is the whole of it.
 
 ### Release 1.3 against release 1.2.1
 
-Every target that release 1.2.1 met stays met in run r33.
+Every target that release 1.2.1 met stays met in run r34.
 
-| target | release 1.2.1 (run r30) | release 1.3 candidate (run r33) | state |
+| target | release 1.2.1 (run r30) | release 1.3 (run r34) | state |
 |---|---|---|---|
 | setup, slow corner | +10.0 ps | +9.5 ps | met (at least +4.2) |
 | hold, fast corner | +15.0 ps | +15.0 ps | met |
@@ -96,7 +92,7 @@ Every target that release 1.2.1 met stays met in run r33.
 | Fill 6 or 7 sectors behind the sample side (issue 23, part 1) | closed: sector numbers of 5 bits, compared as signed 5-bit differences, in the fill, the reader, the entry tags and the sample side (`4798f18`); the fill may lag by 13 sectors (specification, Fill port). The `underrun` run's cases at a lag of 7 and at the limit of 13 with the reader a sector ahead fail on release 1.2.1's RTL (`fill_tready` at cycle 19,758) and pass |
 | Commands at control edge 3 of a control reset (issue 23, part 2) | closed: detection from the first core cycle of the reset, masked from the second (`4798f18`). The `reset_ctl` run's commit, clears and snapshot written at edge 3 fail on release 1.2.1's RTL (`COMMAND` read at cycle 3,280) and pass |
 | Shift-mode timing behind clock gates (issue 23, part 3) | closed: shift mode holds the scan flops' SE pins and leaves `scan_en` free (`7791922`); `make check-shift-timing` fails on release 1.2.1's shift SDC (2,208 of 5,094 scan flops untimed at SI, 2,169 at D) and passes; shift-mode hold is now judged on every scan flop |
-| Release 1.3 layout and sign-off (issue 23) | open: new layout, run r33, every target of release 1.2.1 still met, views committed in `36bbe79`, `signoff run --release` on run r33's build passed; the clean release run of `36bbe79` was not made in this session |
+| Release 1.3 layout and sign-off (issue 23) | made: commit `f05997c`, run r34, a clean `make signoff THREADS=12` with SIGNOFF PASS with `--record` and with `--release`, every own check passed, every target of release 1.2.1 still met; new layout first built by run r33 |
 | Least commit time, held commit, port rules (issue 24) | closed: the specification derives the least commit time once for TAPS 7 to 11 and a fill that pauses (8 and 9 core cycles), states the reader's bound against such a fill, the cycle in which a beat acts and that a held commit waits for a begin other than a forced one; the interface, integration notes and design review refer to it |
 
 [tb/pending](tb/pending) is empty. After run r27 it held release 1.2's three missed targets (power, setup
@@ -123,8 +119,8 @@ Weaknesses found and not mended:
   routes to rebuffer from (RSZ-0074). Its rounds swung between -0.0 and +2.5 ps in run r26.
 * The threshold-voltage stage times each swap through the cell and its drivers only, in setup and, since
   run r32 lost 0.14 ps of hold through a driver, in hold. A register's lighter clock pin moves the arrivals
-  of its leaf, which only the stage's closing figures of worst setup and hold judge. It times the slow and fast corners; the typical corner is left to the sign-off (+24.2 ps of hold
-  in run r30). Its 8 ps setup target and 40 ps floor were set once, from the sign-off's agreement with the
+  of its leaf, which only the stage's closing figures of worst setup and hold judge. It times the slow and fast corners; the typical corner is left to the sign-off (+24.5 ps of hold
+  in run r34). Its 8 ps setup target and 40 ps floor were set once, from the sign-off's agreement with the
   ECO's extraction and the stage spread, and no other values were run.
 * The stage's closing test (no slew or capacitance violation, worst setup and hold not under where they
   were or their marks) is seen to fail only on its hold limit: `make check-vt-stage-fault` moved 2 cells
@@ -135,7 +131,7 @@ Weaknesses found and not mended:
   the read path's registers during the placement repair: the stage is 20 cells of logic, and placement
   alone gained 3 ps there.
 * The check of the read path judges only the column east of bank 7; centroids and distances are printed
-  without limits, and reader cells off the data path (19 of them east of bank 7 in run r30) are counted
+  without limits, and reader cells off the data path (2 of them east of bank 7 in run r34) are counted
   but not judged.
 * One leaf net took a BUFx2 in each of the balance's last three rounds and stayed early (run r23).
 * The flow's two-corner sessions warn that some cells of the fast corner's library lack arcs of the slow
@@ -159,9 +155,11 @@ Weaknesses found and not mended:
   writes a word in every cycle (5 and 7 core cycles). The least commit time against a fill that pauses (8
   core cycles at TAPS 7 to 9, 9 at TAPS 10 and 11) is derived in the specification, and no run checks it. A
   one-cycle-early start beat is caught by the head-sign check rather than by the underrun flag.
-* The testbench runs at TAPS 9, the built configuration. The cases of the fill's lag and of commands at
-  control edge 3 were not run at TAPS 11, and beyond the fill's limit of 13 sectors the design's behaviour
-  is not specified.
+* The testbench runs at TAPS 9, the built configuration, and make has no TAPS 11 run. The `underrun` and
+  `reset_ctl` runs were run once at TAPS 11 outside make, in a copy with the generator's and the top's
+  TAPS set to 11: they passed on release 1.3's RTL and failed on release 1.2.1's (`fill_tready` at cycle
+  19,760, `COMMAND` read at cycle 3,292). The generator's other runs assume 9 taps. Beyond the fill's
+  limit of 13 sectors the design's behaviour is not specified.
 * The shift SDC picks the scan flops by cell name (`SDF*`), while `make check-shift-timing` finds them by
   their SI pin, so a scan cell of another name would be caught by the check only. The flops' own SE pins
   are constant in both sign-off modes, so only the flow, with `scan_en` free, times them. In shift mode
@@ -169,7 +167,7 @@ Weaknesses found and not mended:
   tester drives both clocks in phase. The check reads the hand-off netlist at the slow corner without
   parasitics. Its reset-bound part has no fault case in make; it was seen to fail on an SDC without the
   bound.
-* In runs r31 to r33 the first ECO round's incremental detailed route stopped with DRT-1231 on an
+* In runs r31 to r34 the first ECO round's incremental detailed route stopped with DRT-1231 on an
   untouched scan stitch, and every signal net was routed again in a session of its own. Why the pin lost
   its access point was not found.
 * The ECO reroutes every net of a cell whose pins changed nets.
@@ -205,21 +203,20 @@ committed.
 | `make taps-study` | synthesis at 7, 9 and 11 taps |
 | `make buffer-account` | buffers and inverters of the built stages by the step that added them, with area and workload power; about 26 minutes, most of it the gate-level workload run |
 
-Release 1.2.1 is built by `make signoff THREADS=12` in a clean checkout of `96fe2ac` with `build/` empty.
-Release 1.2 is built the same way from `335debd`, release 1.1 from `5f77ba9` and release 1.0 from
+Release 1.3 is built by `make signoff THREADS=12` in a clean checkout of `f05997c` with `build/` empty.
+Release 1.2.1 is built the same way from `96fe2ac`, release 1.2 from `335debd`, release 1.1 from `5f77ba9` and release 1.0 from
 `df33539`; the views of each are the ones committed in its commit.
 
 | run | what ran | time | load beside it |
 |---|---|---|---|
+| r34 | clean `make signoff THREADS=12` of `f05997c` (release 1.3) | 77 min | a CI run (`.ci/run`) beside its threshold-voltage and finishing stages; otherwise idle |
+| r33 | clean `make signoff THREADS=12` of `a56efe0` (candidate of release 1.3) | 92 min | short diagnosis runs of run r32; otherwise idle |
 | r30 | clean `make signoff THREADS=12` of `96fe2ac` (release 1.2.1) | 126 min | a CI run (`.ci/run`) in its first 12 minutes, the threshold-voltage fault case and the buffer account's workload simulations from minute 83 to 111; otherwise idle, and still slower than run r27 in routing (19 against 9 min) and the ECO (38 against 24) |
 | r27 | clean `make signoff THREADS=12` of `335debd` (release 1.2) | 61 min | run r26's sign-off (`-j 3`) and own checks until minute 27, a CI run (`.ci/run`) from minute 21 to 28; otherwise idle |
 | r19 | clean `make signoff THREADS=12` of `5f77ba9` (release 1.1) | 62 min | run r18's sign-off (`-j 8`) and buffer account in its first 8 minutes, a CI run (`.ci/run`) in minutes 14 to 23; otherwise idle |
 | r16 | clean `make signoff THREADS=12` of `df33539` (release 1.0) | 187 min | sign-off runs of run r14 at 1 to 4 threads |
 | r10 | clean `make signoff THREADS=8` of `c1c27dc`, one ECO round | 180 min | not recorded |
 
-Run r30's stages are in `runs/r30.rst`. `.ci/run` passed in 718 s (12 min) on a clean checkout of
-`96fe2ac` with an empty `HOME`, at its own thread count (placement at 8 threads beside the function checks
-at `-j 8`), started with run r30 and beside its synthesis, placement and tree stage at 12 threads. On
-release 1.2 it had passed in 431 s beside run r27's routing, on `8171717` in 278 s beside the ECO of a
-release run of that commit which the machine's restart cut off. On release 1.1 it had passed in 502 s, on
-release 1.0 in 1,672 s.
+Run r34's stages are in `runs/r34.rst`. `.ci/run` passed in 363 s on a clean checkout of `f05997c` with an
+empty `HOME`, beside run r34's threshold-voltage stage. On release 1.2.1 it had passed in 718 s beside
+run r30's first stages, on release 1.2 in 431 s, on release 1.1 in 502 s and on release 1.0 in 1,672 s.
